@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD := build
+LEVELS := sja_section sja_agg sja_top
+PARTITIONS := sja_section sja_agg
+
+# PDK
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME must name the flow scripts folder that holds the asap7 platform)
+endif
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+SLOW_VTS := LVT SLVT
+cell_libs_of = $(foreach vt,$(2),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+# The RVT sequential view serves only the clock gate that the RTL instantiates.
+SLOW_CELL_LIBS := $(call cell_libs_of,SS,$(SLOW_VTS)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+SDC_HELPER_DIR := /opt/signoff
+
+# RTL
+# Each level reads only the files under its own top, so an edit elsewhere leaves it alone.
+# The macro models in rtl/macros are for simulation only.
+RTL_sja_section := $(shell python3 flow/rtl_files.py sja_section)
+RTL_sja_agg := $(shell python3 flow/rtl_files.py sja_agg)
+RTL_sja_top := $(shell python3 flow/rtl_files.py sja_top $(addprefix --box ,$(PARTITIONS)))
+$(foreach level,$(LEVELS),$(if $(RTL_$(level)),,$(error no RTL file list for $(level))))
+
+# SYNTHESIS
+SLVT_LIMIT := 32
+SYNTH_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+SYNTH_SETTINGS := $(SYNTH_VERSION) $(SLOW_CELL_LIBS) $(MACRO_LIBS) $(SYNTH_LEFS) $(WIRE_RC) $(SLVT_LIMIT)
+
+# Outline areas in um2 for the budget views, from the floorplan estimate, and the port budgets
+# that differ from half a period. They follow the partitions' functional constraints.
+OUTLINE_AREA_sja_section := 12600
+OUTLINE_AREA_sja_agg := 9000
+BUDGETS_sja_agg := --input-budget-for 'res_*=650' --output-budget-for 'res_*=650'
+
+# The top takes each partition as a black box with a timing view. Until a partition has its
+# own view from layout, a budget view written from its ports stands in.
+$(foreach partition,$(PARTITIONS),$(eval $(partition)_VIEW ?= $(BUILD)/$(partition)/synth/$(partition).budget.lib))
+TOP_VIEWS = $(foreach partition,$(PARTITIONS),$($(partition)_VIEW))
+
+define partition_views
+$(BUILD)/$(1)/synth/ports.stamp: FORCE
+	@mkdir -p $$(@D)
+	@flow/content_stamp.sh $$@ "$$(SYNTH_VERSION)" $$(RTL_$(1))
+
+$(BUILD)/$(1)/synth/$(1).ports.json: $(BUILD)/$(1)/synth/ports.stamp
+	$$(call port_list,$(1),$$@) 2> $$(@D)/ports.log
+
+$(BUILD)/$(1)/synth/$(1).budget.lib: $(BUILD)/$(1)/synth/$(1).ports.json flow/budget_lib.py Makefile
+	python3 flow/budget_lib.py $$< --module $(1) --area $$(OUTLINE_AREA_$(1)) $$(BUDGETS_$(1)) -o $$@
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
+
+# $(1) level, $(2) black boxes, $(3) their views
+define synthesis
+$(BUILD)/$(1)/synth/inputs.stamp: FORCE $(3)
+	@mkdir -p $$(@D)
+	@flow/content_stamp.sh $$@ "$$(SYNTH_SETTINGS) $(2)" $$(RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl $(3)
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.stamp
+	@echo "synthesis of $(1), log in $$(@D)/synth.log"
+	@$$(call synthesize,$(1),constraints/$(1).func.sdc,$(2),$(3)) > $$(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
+	@grep -h . $$(@D)/$(1).summary.txt
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+$(eval $(call synthesis,sja_section))
+$(eval $(call synthesis,sja_agg))
+$(eval $(call synthesis,sja_top,$(PARTITIONS),$(TOP_VIEWS)))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+# EQUIVALENCE
+# A netlist other than the synthesized one is given by NETLIST=path.
+CLOCKS_sja_section := clk
+CLOCKS_sja_agg := clk
+CLOCKS_sja_top := clk ring_clk
+
+define equivalence_target
+equiv-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(call equivalence,$(1),$$(or $$(NETLIST),$(BUILD)/$(1)/synth/$(1).v),$(BUILD)/$(1)/synth/stages,$(2),$(3),$$(CLOCKS_$(1)))
+endef
+$(eval $(call equivalence_target,sja_section))
+$(eval $(call equivalence_target,sja_agg))
+$(eval $(call equivalence_target,sja_top,$(PARTITIONS),$(TOP_VIEWS)))
+
+# EARLY SIGN-OFF
+# Constraints of a level against its synthesized netlist, before any layout exists.
+SIGNOFF := signoff
+
+define early_target
+early-$(1): $(BUILD)/$(1)/synth/$(1).v
+	$$(SIGNOFF) run signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early -j $$(THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_target,$(level))))
+
+# LAYOUT
+-include flow/flow.mk
+
+# HELP
+help:
+	@echo "Targets:"
+	@echo "  synth                  synthesize every level"
+	@echo "  synth-LEVEL            synthesize one level into $(BUILD)/LEVEL/synth"
+	@echo "  equiv-LEVEL          prove the synthesized netlist (or NETLIST=path) equal to the RTL"
+	@echo "  early-LEVEL            early sign-off of the level's constraints on its synthesized netlist"
+	@echo "  floorplan-LEVEL        floorplan of a level (flow/flow.mk)"
+	@echo "  place-LEVEL            placement of a level with a timing report (flow/flow.mk)"
+	@echo "  clean                  remove $(BUILD)"
+	@echo "Levels: $(LEVELS)"
+	@echo "Settings: THREADS=$(THREADS)"
+	@echo "Tools and their versions are listed in tools/README.rst."
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
+
+.PHONY: help synth clean FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+  $(addprefix early-,$(LEVELS))
