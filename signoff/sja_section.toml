@@ -1,0 +1,42 @@
+include = "signoff/sja_section.limits.toml"
+design = "designs/sja_section.json"
+
+[files]
+synth = "build/sja_section/synth/sja_section.v"
+def = "build/sja_section/layout/6_final.def"
+gds = "build/sja_section/layout/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sja_section.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sja_section.shift.sdc"]
+
+# Partition budgets: every port is registered beside its pin, and the top owns the other half period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
