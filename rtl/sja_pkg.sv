@@ -22,7 +22,7 @@ package sja_pkg;
   localparam int WORDS = 256;
   localparam int WORD_BITS = 64;
   localparam int SEED_ROWS = KEY_W;
-  localparam int LANE_QUEUE_DEPTH = 8;  // accepted range 4 to 12
+  localparam int LANE_QUEUE_DEPTH = 10;  // accepted range 4 to 12
 
   // AGGREGATION
   localparam int AGG_BANKS = 4;
