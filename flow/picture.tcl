@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(STAGE)
+read_lefs
+read_def $layout_dir/$stage.def
+
+# The view is drawn in a window of its own, opened and closed for the picture. At 0.15 um a
+# pixel, the top's cells are still drawn.
+set image [file normalize $layout_dir/reports/$stage.png]
+gui::show [list apply {{image} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -resolution 0.15 $image
+}} $image] false

@@ -1,0 +1,31 @@
+# OUTLINE
+set utilization 0.52
+set core_margin 1.08
+set south_strip 10.8                       ;# spine head below the banks: survivor and result registers
+
+# MACROS
+set macro_masters {fakeregfile_128x64}
+set partition_views {}
+set floorplan_style partition
+set bank_master fakeregfile_128x64
+set bank_rows 4
+set bank_fill rows                         ;# each bank's two macros side by side
+set bank_gap 10.8                          ;# room in the spine for each bank's update logic
+set macro_halo {2.16 0.54}
+
+# PINS AND POWER
+set pin_layer M5
+set side_pin_layers M4
+set supply_pin_layer M6
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# PLACEMENT
+set place_density 0.62
+set eco_room_cells {}
+
+# SCAN
+set scan_chain_clocks [lrepeat 8 clk]      ;# chain i runs from scan_in[i] to scan_out[i]
+set scan_chain_limit 800

@@ -1,0 +1,35 @@
+# OUTLINE
+set core_margin 1.08
+set west_column 45.0                       ;# lane registers, rings and lane logic
+set strip_height 50.0                      ;# south bus strip under the partitions
+set channel 11.88                          ;# whole sites, 12 um at most once snapped to tracks
+set north_margin 2.16
+set partition_order {u_section0 u_section1 u_section2 u_section3 u_agg}
+
+# MACROS
+set macro_masters {fakeregfile_32x46}
+set partition_views {
+  {build/sja_section/layout/abstract/sja_section.lef build/sja_section/layout/abstract/sja_section.lib}
+  {build/sja_agg/layout/abstract/sja_agg.lef build/sja_agg/layout/abstract/sja_agg.lib}
+}
+set floorplan_style top
+set ring_master fakeregfile_32x46
+set ring_offset 10.8                       ;# from the west edge, room for the lane port registers
+set macro_halo {2.16 0.54}
+
+# PINS AND POWER
+set pin_layer M5
+set side_pin_layers {M4 M6}
+set supply_pin_layer M9
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.40                     ;# spreads the top's logic along the strip, for the buses
+set eco_room_cells {}
+
+# SCAN
+set scan_chain_clocks [concat [lrepeat 8 clk] ring_clk]
+set scan_chain_limit 800
