@@ -32,14 +32,14 @@ Port                   Dir    Width      Clock        Use
 ``ring_out_valid``     out    1          ``ring_clk`` ring word valid, to the next unit
 ``ring_out_data``      out    32         ``ring_clk`` ring word, to the next unit
 ``scan_en``            in     1                       scan shift enable
-``scan_in``            in     49                      scan chain inputs
-``scan_out``           out    49                      scan chain outputs
+``scan_in``            in     51                      scan chain inputs
+``scan_out``           out    51                      scan chain outputs
 =====================  =====  =========  ===========  ===============================================
 
 A payload holds the group code in bits [45:32] and the value in bits [31:0].
-Scan chains 0 to 7 are the top's own ``clk`` chains and chain 8 its ``ring_clk`` chain.
-Chains 9 to 40 are those of ``u_section0`` to ``u_section3`` (eight each, in that order),
-and chains 41 to 48 those of ``u_agg``.
+Scan chains 0 to 9 are the top's own ``clk`` chains and chain 10 its ``ring_clk`` chain.
+Chains 11 to 42 are those of ``u_section0`` to ``u_section3`` (eight each, in that order),
+and chains 43 to 50 those of ``u_agg``.
 
 Lanes and credits
 ~~~~~~~~~~~~~~~~~

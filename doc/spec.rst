@@ -112,5 +112,131 @@ Scan is full. Flops are swapped to scan flops after the floorplan and stitched b
 location after a first global placement. A chain never mixes ``clk`` and
 ``ring_clk``, holds at most 800 flops, and starts and ends at its own level's
 ``scan_in`` and ``scan_out`` ports. Clock gates take ``scan_en`` as their test enable.
-Both partitions have eight chains. The top has eight ``clk`` chains and one
+Both partitions have eight chains. The top has ten ``clk`` chains and one
 ``ring_clk`` chain of its own, and brings the partitions' chains out to its ports.
+
+Throughput and queue depth
+--------------------------
+
+The offered rate is eight keys a cycle, and the unit must sustain six on uniform keys.
+The rate is set by the matching in the sections, which are coupled because a row
+issues only when all four have room for it. The cycle model (``model/sja_cycle_model.py``,
+seed 1, 160 runs of 1,000 cycles) gives, with the loop latencies above and the grant
+pointer that advances only when its own lane is granted:
+
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``LANE_QUEUE_DEPTH``   4      5      6      7      8      9      10     11     12
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+keys per cycle         4.53   5.04   5.39   5.63   5.81   5.95   6.04   6.11   6.14
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+One dispatch port per lane gives 4.99 at depth 8. The rate first reaches six at a
+depth of 10. Among the depths that reach six, the depth is chosen nearest the section's
+size estimate of 22,000 cells. Trial synthesis gave 28,444 cells at 10, 29,667 at 11
+and 30,564 at 12, so ``LANE_QUEUE_DEPTH`` is 10 and the rate that the model restates at
+that depth is 6.04 keys per cycle. The margin is small, and it rests on the five-cycle
+credit loop: a four-cycle loop gives 5.91 at depth 8 and a six-cycle loop 5.69.
+The 32-slot lane rings start to limit the rate from depth 10 on (6.06 with unlimited
+rings).
+
+Size
+----
+
+Cell counts are standard cells after synthesis at the slow corner, without macros.
+
+=================  ==========  ===============================  ===============
+Level              Estimate    First synthesis                  Depth 10
+=================  ==========  ===============================  ===============
+``sja_section``    22,000      22,770 (depth 8)                 28,444
+``sja_agg``        20,000      10,322                           10,322
+``sja_top``        14,000      32,870                           32,870
+=================  ==========  ===============================  ===============
+
+The lane queues take about 11,000 cells of a section at depth 8 and the eight hashes
+about 7,300. The aggregation partition came out at half its estimate, because its slot
+tables are in macros and its logic is four narrow pipelines.
+
+Floorplan
+---------
+
+The partitions stand in one row on a bus strip along the top's south edge, and all
+traffic between the levels runs in the strip. Over the partitions the top routes only
+on M7, which runs north to south.
+
+============  =========================  ==========================================
+Level         Outline (um)               Contents
+============  =========================  ==========================================
+top           461.2 x 235.7              west column, partitions, south strip
+section       76.4 x 181.2               two columns of four banks, central spine
+aggregation   37.1 x 179.8               two columns of four regfiles, spine
+============  =========================  ==========================================
+
+- The west column, about 45 um wide, holds the lane registers at the lane pins, the
+  eight lane rings stacked north to south with their pins facing east, and the key
+  queues, issue, scoreboards and credit logic of the lanes.
+- ``u_section0`` to ``u_section3`` stand west to east, then ``u_agg``, with channels of
+  11.9 um between them. The requirement allows 12 um.
+- Inside a section, the west column of banks is mirrored so that every bank's pins
+  face the spine. The spine holds the request registers, hashes and queues at its south
+  end, the crossbar above them and each bank's request register and bit select beside
+  its pins. All partition ports are on the south edge.
+- Lane ports are on the top's west edge, the result stream on its east edge, and the
+  ring, scan, clock and reset pins on its south edge.
+
+The partition outlines come from the synthesized area at the starting utilization,
+which counts standard-cell area over the core area less the macro area: 48% for a
+section, whose crossbar needs the room, and 52% for the aggregation partition. The
+aggregation partition is narrower than the plan's 50 um because its logic came out at
+half the estimate.
+
+Strip height
+~~~~~~~~~~~~
+
+The busiest cut of the strip lies just east of the west column. The wires that cross
+it are counted from the port lists:
+
+==========================================  =====
+Bus                                         Wires
+==========================================  =====
+key broadcast (8 lanes x 39)                312
+responses (4 sections x 16 slots x 7)       448
+section credits (4 x 16)                    64
+survivors (4 ports x 48) and ready          196
+section configuration (shared 24, 4 x 19)   100
+aggregation configuration                   4
+partition resets                            5
+total                                       1,129
+==========================================  =====
+
+M4 carries 20.8 tracks per um and M6 15.6, of which the top's M6 supply straps take
+12%, so the strip has 34.5 usable horizontal tracks per um. At 75% of them the wires
+need 43.6 um. We take 50 um, which also leaves rows for the repeaters and the ring node.
+
+Budgets
+-------
+
+Every partition port is registered beside its pin, and every top path into a
+partition starts at a register. Each side of a boundary therefore gets half a period:
+500 ps of input delay and 500 ps of output delay on every partition port, in every
+section placement. The one exception is the result stream, which leaves the top
+straight from the aggregation partition's output registers: its pins take the top's
+450 ps port budget plus the 200 ps of wire to the east edge, so the partition keeps
+350 ps and the budget outside it is 650 ps. In scan shift every clock runs at 100 MHz,
+and the partitions' ports take half of that period.
+
+The top's own port budgets are the requirement's: 650 ps on the lanes, 450 ps on the
+result stream and 4 ns on the ring, counted from the mean clock arrival at the port
+registers. The lane budget leaves about a third of a cycle inside the top, so every
+lane port is registered at the west edge and ``lane_credit`` leaves from a register.
+
+Power
+-----
+
+Partitions have their supply pins on M6. The top carries M7 straps where it meets
+the partitions, and M8 and M9 straps above everything. The unit is fed from the
+chip's bump array above it: a bump of each rail every 40 um, each modelled as feed
+points on the M9 straps under a 16 um pad. The static drop is split as 2.5% of the
+supply for the top and 0.5% inside each partition, because their drops add and a
+partition fed over its M6 pins drops far less than the top's thin M9. The macro powers
+for the analysis are 3 mW per 256 x 64 bank, 2 mW per 128 x 64 regfile and 1 mW per
+32 x 46 ring, 120 mW in all.

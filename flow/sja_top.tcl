@@ -31,5 +31,5 @@ set place_density 0.40                     ;# spreads the top's logic along the 
 set eco_room_cells {}
 
 # SCAN
-set scan_chain_clocks [concat [lrepeat 8 clk] ring_clk]
+set scan_chain_clocks [concat [lrepeat 10 clk] ring_clk]
 set scan_chain_limit 800

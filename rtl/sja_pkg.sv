@@ -56,7 +56,7 @@ package sja_pkg;
   // SCAN CHAINS
   localparam int SECTION_SCAN_CHAINS = 8;
   localparam int AGG_SCAN_CHAINS = 8;
-  localparam int TOP_CORE_SCAN_CHAINS = 8;
+  localparam int TOP_CORE_SCAN_CHAINS = 10;
   localparam int TOP_SCAN_CHAINS = TOP_CORE_SCAN_CHAINS + 1;
   localparam int UNIT_SCAN_CHAINS = TOP_SCAN_CHAINS + SECTIONS * SECTION_SCAN_CHAINS + AGG_SCAN_CHAINS;
 
