@@ -115,6 +115,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_target,$(level))))
 
 # LAYOUT
 -include flow/flow.mk
+include checks/checks.mk
 
 # HELP
 help:
@@ -125,15 +126,23 @@ help:
 	@echo "  early-LEVEL            early sign-off of the level's constraints on its synthesized netlist"
 	@echo "  floorplan-LEVEL        floorplan of a level (flow/flow.mk)"
 	@echo "  place-LEVEL            placement of a level with a timing report (flow/flow.mk)"
+	@echo "  check-scan-LEVEL       shift through every scan chain of a level's layout netlist"
+	@echo "  check-reset-x          four-state reset simulation of the RTL"
+	@echo "  check-figures          utilization, channels, strip height and SLVT share"
+	@echo "  checks                 all of the project's own checks"
+	@echo "  ci                     the landing checks"
 	@echo "  clean                  remove $(BUILD)"
 	@echo "Levels: $(LEVELS)"
 	@echo "Settings: THREADS=$(THREADS)"
 	@echo "Tools and their versions are listed in tools/README.rst."
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/*
 
 FORCE:
 
-.PHONY: help synth clean FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+.PHONY: help synth clean ci FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
   $(addprefix early-,$(LEVELS))
