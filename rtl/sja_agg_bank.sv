@@ -145,7 +145,7 @@ module sja_agg_bank
     end
   end
 
-  skid_overflow : assert property (@(posedge clk) disable iff (!reset_n) !(skid_count == 2'd2 & skid_push & !skid_pop));
+  skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(skid_count == 2'd2 & skid_push & !skid_pop));
 
   for (genvar index = 0; index < 2; index++) begin : g_skid
     logic      skid_enable;
