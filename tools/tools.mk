@@ -38,3 +38,8 @@ python3 tools/eqcheck_job.py --top $(1) --netlist $(2) --stages $(3) --work $(BU
   --remove-output scan_out --constant scan_en=0 --wall $(EQCHECK_WALL) --threads $(THREADS)
 cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml
 endef
+
+# TESTBENCH
+# $(call bench_run,TEST): one run of the top-level testbench in the simulator, four-state.
+bench_run = $(SIM) sim -f tb/sja_tb.f -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  --top sja_tb --timescale 1ns/1ps +test=$(1) +period_ns=1.0
