@@ -130,11 +130,16 @@ help:
 	@echo "  check-reset-x          four-state reset simulation of the RTL"
 	@echo "  check-figures          utilization, channels, strip height and SLVT share"
 	@echo "  checks                 all of the project's own checks"
+	@echo "  bench-TEST             one run of the testbench in the simulator (TEST=workload, epoch, ...)"
 	@echo "  ci                     the landing checks"
 	@echo "  clean                  remove $(BUILD)"
 	@echo "Levels: $(LEVELS)"
 	@echo "Settings: THREADS=$(THREADS)"
 	@echo "Tools and their versions are listed in tools/README.rst."
+
+# TESTBENCH
+bench-%:
+	$(call bench_run,$*)
 
 ci:
 	scripts/ci.sh
