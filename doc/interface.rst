@@ -183,9 +183,13 @@ A core reset alone loses the rows in flight and the survivors in the top, holds
 the counters to zero, and leaves the filter contents as they were. The aggregation
 partition then invalidates its 128 slots per bank, which takes 128 cycles, and accepts
 no survivor and no command before that ends. While the core is in reset the ring node
-answers core accesses with ``error``. A core access whose crossing was started before a
-core reset ends ``abandoned`` without effect, and the crossing logic waits for the ring
-side to withdraw the request before it takes a new one.
+answers core accesses with ``error``. A core access whose crossing is open when a core
+reset arrives is never performed after the reset. It ends with its own outcome
+(``done`` or ``refused``) if the core performed it before the reset, and ``abandoned``
+without effect if not. The crossing logic then waits for the ring side to withdraw the
+request before it takes a new one. A command that the reset cuts short is cancelled
+like any other command in flight, and a ``CLEAR`` so cut leaves the filter partly
+cleared.
 
 A ring reset alone drops the frame inside the ring node and abandons a crossing in
 progress. Such a write may or may not have taken effect, so the master reads the

@@ -45,7 +45,7 @@ module sja_crossing_core
 
   // HANDSHAKE
   // A request that is up in the first cycle after a core reset was raised before it, so
-  // it is acknowledged as abandoned without running.
+  // it is acknowledged without running again.
   state_t state;
 
   always_ff @(posedge clk) begin
@@ -89,8 +89,20 @@ module sja_crossing_core
   // RESULT
   // The result has no reset and changes only as the acknowledge rises, because the ring
   // side may still sample it after a short core reset has dropped the acknowledge.
+  // An access that ran before the reset keeps its outcome, so the ring side gets the same
+  // answer however long the reset lasts.
+  logic performed;  // the request now up has run
+
   always_ff @(posedge clk) begin
-    if (rst_n && state == STATE_START && request_sync) begin
+    if (rst_n && state == STATE_RELEASE && !request_sync) begin
+      performed <= 1'b0;
+    end else if (rst_n && state == STATE_ACCESS && access_done) begin
+      performed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == STATE_START && request_sync && !performed) begin
       crossing_result <= ACCESS_ABANDONED;
     end else if (rst_n && state == STATE_ACCESS && access_done) begin
       crossing_result <= access_refused ? ACCESS_REFUSED : ACCESS_DONE;
