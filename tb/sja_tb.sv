@@ -1284,6 +1284,34 @@ module sja_tb;
       if (value[1:0] != MODE_IDLE) fail($sformatf("reset %0d cycles after the header: MODE is %0d", delay, value[1:0]));
       wait_cycles(30);
     end
+    // A crossing that opens while the core is held in reset ends abandoned and never runs.
+    // The header may also meet a node that already knows of the reset, which answers error.
+    for (int trial = 0; trial < 4; trial++) begin
+      bit write_finished;
+      write_finished = 1'b0;
+      idle_known = 1'b0;
+      fork
+        begin
+          ring.write(REG_MODE, 32'(MODE_BUILD), status);
+          write_finished = 1'b1;
+        end
+      join_none
+      wait_cycles(3 * trial);
+      core_reset(60);
+      wait (write_finished);
+      if (status == RING_DONE) begin
+        ring.outcome(result);
+        $display("MODE write, core reset %0d cycles after the request for 60 cycles: outcome %0d", 3 * trial, result);
+        if (result == OUTCOME_ABANDONED) abandoned++;
+        else fail($sformatf("crossing opened in reset: outcome %0d", result));
+      end else if (status != RING_ERROR) begin
+        fail($sformatf("MODE write during reset answered status %0d", status));
+      end
+      wait_core_ready();
+      read_register(REG_MODE, value);
+      if (value[1:0] != MODE_IDLE) fail($sformatf("crossing opened in reset: MODE is %0d", value[1:0]));
+      wait_cycles(30);
+    end
     if (abandoned == 0) fail("no core reset fell inside a crossing, so abandonment was not seen");
 
     // A frame that reaches the node as the core leaves reset either errors or lands, never
