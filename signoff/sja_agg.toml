@@ -10,6 +10,15 @@ gds = "build/sja_agg/layout/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# Macros of the rest of the unit, which the top's testbench simulates around this partition.
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/sja_agg.func.sdc"]
