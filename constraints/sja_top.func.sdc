@@ -36,6 +36,13 @@ set_input_delay {*}$core -min 0 $lanes
 set_output_delay {*}$core -max 650 [get_ports lane_credit*]
 set_output_delay {*}$core -min 0 [get_ports lane_credit*]
 
+# RESERVED RECORD BITS
+# The aggregation partition drives bits [17:2] of every result record low, so its timing view
+# has no arc to them. Case analysis carries the constant out to the result ports.
+for {set bit 2} {$bit <= 17} {incr bit} {
+  set_case_analysis 0 [get_pins "u_agg/res_data\[$bit\]"]
+}
+
 # RESULT STREAM, EAST EDGE
 set_input_delay {*}$core -max 450 [get_ports res_ready]
 set_input_delay {*}$core -min 0 [get_ports res_ready]

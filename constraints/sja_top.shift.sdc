@@ -26,6 +26,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# RESERVED RECORD BITS
+# The aggregation partition drives bits [17:2] of every result record low, so its timing view
+# has no arc to them. Case analysis carries the constant out to the result ports.
+for {set bit 2} {$bit <= 17} {incr bit} {
+  set_case_analysis 0 [get_pins "u_agg/res_data\[$bit\]"]
+}
+
 # FUNCTIONAL PORTS
 # The functional budgets are kept as they are in the functional mode.
 set core [at_mean_arrival clk]

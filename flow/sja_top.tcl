@@ -30,6 +30,9 @@ set clock_layers M4-M7
 set place_density 0.40                     ;# spreads the top's logic along the strip, for the buses
 set eco_room_cells {}
 
+# TIMING
+set asynchronous_inputs {rst_n ring_rst_n}  ;# bounded by set_max_delay in the SDC
+
 # SCAN
 set scan_chain_clocks [concat [lrepeat 10 clk] ring_clk]
 set scan_chain_limit 800

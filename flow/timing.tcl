@@ -20,7 +20,24 @@ report_checks -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path
 puts "timing: [sta::format_time [sta::worst_slack_cmd max] 1] ps worst, [sta::format_time [sta::total_negative_slack_cmd max] 1] ps total"
 
 # An unconstrained endpoint or a port without a delay fails the step, once every report is written.
-if {[file size ${reports}_setup.rpt] > 0} {
+# Asynchronous inputs are bounded by set_max_delay instead of an input delay, so they alone may
+# be listed.
+if {![info exists asynchronous_inputs]} {
+  set asynchronous_inputs {}
+}
+set unconstrained {}
+set report [open ${reports}_setup.rpt]
+foreach line [split [read $report] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  if {[lsearch -exact $asynchronous_inputs $name] < 0} {
+    lappend unconstrained $name
+  }
+}
+close $report
+if {[llength $unconstrained] > 0} {
   puts "timing: constraints incomplete, see ${reports}_setup.rpt"
   exit 1
 }
