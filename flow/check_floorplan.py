@@ -34,7 +34,7 @@ TARGETS = {
         "utilization": None,
         "top_layer": 7,
         "supply_layer": None,
-        "chains": ["clk"] * 8 + ["ring_clk"],
+        "chains": ["clk"] * 10 + ["ring_clk"],
         "macros": {"fakeregfile_32x46": 8, "sja_section": 4, "sja_agg": 1},
         "macro_pins": {"fakeregfile_32x46": "E", "sja_section": "S", "sja_agg": "S"},
         "pin_sides": [("lane_*", "W"), ("res_*", "E"), ("*", "S")],

@@ -94,15 +94,21 @@ proc is_first_stage {inst} {
 }
 
 # Keep a synchronizer's first stage off both ends of a chain, so that no port sees it directly.
+# Such flops follow the chain's first ordinary flop.
 proc move_ends_inward {flops} {
-  set count [llength $flops]
-  for {set i 0} {$i < $count - 1 && [is_first_stage [lindex $flops 0]]} {incr i} {
-    set flops [concat [lrange $flops 1 end] [lrange $flops 0 0]]
+  set first_stages {}
+  set others {}
+  foreach flop $flops {
+    if {[is_first_stage $flop]} {
+      lappend first_stages $flop
+    } else {
+      lappend others $flop
+    }
   }
-  for {set i 0} {$i < $count - 1 && [is_first_stage [lindex $flops end]]} {incr i} {
-    set flops [concat [lrange $flops end end] [lrange $flops 0 end-1]]
+  if {[llength $others] < 2} {
+    return $flops
   }
-  return $flops
+  return [concat [lrange $others 0 0] $first_stages [lrange $others 1 end]]
 }
 
 # Chains are cut from the flops of one clock, sorted into vertical stripes by x. Each stripe
