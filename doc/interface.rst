@@ -13,28 +13,28 @@ Top level (``sja_top``)
 Ports
 ~~~~~
 
-=====================  =====  =========  ===========  ===============================================
-Port                   Dir    Width      Clock        Use
-=====================  =====  =========  ===========  ===============================================
-``clk``                in     1                       core clock, 1.0 GHz
-``rst_n``              in     1          async        core reset, asserted low
-``ring_clk``           in     1                       register ring clock, 100 MHz, asynchronous
-``ring_rst_n``         in     1          async        ring reset, asserted low
-``lane_valid``         in     8          ``clk``      one row per lane and cycle
-``lane_key``           in     256        ``clk``      lane ``l`` in ``[32l+31:32l]``
-``lane_payload``       in     368        ``clk``      lane ``l`` in ``[46l+45:46l]``
-``lane_credit``        out    8          ``clk``      one pulse grants one row on that lane
-``res_valid``          out    1          ``clk``      result record valid
-``res_data``           out    128        ``clk``      result record
-``res_ready``          in     1          ``clk``      receiver takes the record
-``ring_in_valid``      in     1          ``ring_clk`` ring word valid
-``ring_in_data``       in     32         ``ring_clk`` ring word
-``ring_out_valid``     out    1          ``ring_clk`` ring word valid, to the next unit
-``ring_out_data``      out    32         ``ring_clk`` ring word, to the next unit
-``scan_en``            in     1                       scan shift enable
-``scan_in``            in     51                      scan chain inputs
-``scan_out``           out    51                      scan chain outputs
-=====================  =====  =========  ===========  ===============================================
+==================  ===  =====  ============  ==========================================
+Port                Dir  Width  Clock         Use
+==================  ===  =====  ============  ==========================================
+``clk``             in   1                    core clock, 1.0 GHz
+``rst_n``           in   1      async         core reset, asserted low
+``ring_clk``        in   1                    register ring clock, 100 MHz, asynchronous
+``ring_rst_n``      in   1      async         ring reset, asserted low
+``lane_valid``      in   8      ``clk``       one row per lane and cycle
+``lane_key``        in   256    ``clk``       lane ``l`` in ``[32l+31:32l]``
+``lane_payload``    in   368    ``clk``       lane ``l`` in ``[46l+45:46l]``
+``lane_credit``     out  8      ``clk``       one pulse grants one row on that lane
+``res_valid``       out  1      ``clk``       result record valid
+``res_data``        out  128    ``clk``       result record
+``res_ready``       in   1      ``clk``       receiver takes the record
+``ring_in_valid``   in   1      ``ring_clk``  ring word valid
+``ring_in_data``    in   32     ``ring_clk``  ring word
+``ring_out_valid``  out  1      ``ring_clk``  ring word valid, to the next unit
+``ring_out_data``   out  32     ``ring_clk``  ring word, to the next unit
+``scan_en``         in   1                    scan shift enable
+``scan_in``         in   51                   scan chain inputs
+``scan_out``        out  51                   scan chain outputs
+==================  ===  =====  ============  ==========================================
 
 A payload holds the group code in bits [45:32] and the value in bits [31:0].
 Scan chains 0 to 9 are the top's own ``clk`` chains and chain 10 its ``ring_clk`` chain.

@@ -103,7 +103,10 @@ two-stage synchronizers (``sja_sync``).
 reset synchronizers (``sja_reset_sync``) in the top. Core registers use synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. Each partition gets the
 core reset from a register of its own in the top and registers it again at its pin.
-Every clock-gate enable includes the core reset, so gated registers are reset too.
+A clock gate in front of registers with a reset value has the core reset in its
+enable, so those registers are reset too. Registers that carry only data behind a
+valid bit (key-queue entries, issue and survivor payloads, result FIFO entries) have
+no reset and are gated by their load alone.
 
 Scan
 ----
@@ -166,8 +169,8 @@ on M7, which runs north to south.
 ============  =========================  ==========================================
 Level         Outline (um)               Contents
 ============  =========================  ==========================================
-top           461.2 x 235.7              west column, partitions, south strip
-section       76.4 x 181.2               two columns of four banks, central spine
+top           483.7 x 235.7              west column, partitions, south strip
+section       82.0 x 181.2               two columns of four banks, central spine
 aggregation   37.1 x 179.8               two columns of four regfiles, spine
 ============  =========================  ==========================================
 
@@ -183,6 +186,7 @@ aggregation   37.1 x 179.8               two columns of four regfiles, spine
 - Lane ports are on the top's west edge, the result stream on its east edge, and the
   ring, scan, clock and reset pins on its south edge.
 
+The outlines above are those of the placement from a clean checkout at commit c9843d3.
 The partition outlines come from the synthesized area at the starting utilization,
 which counts standard-cell area over the core area less the macro area: 48% for a
 section, whose crossbar needs the room, and 52% for the aggregation partition. The

@@ -1,0 +1,69 @@
+Runs
+====
+
+One row per run that decided something. Setup slack is at the slow corner (SS) with
+the SDC's derates and uncertainty, on placed layouts with ideal clocks and wire
+estimates from placement. Hold, overflow and DRC have no figure before the clock tree
+and routing. Area is standard-cell area from placement, macros left out. Cells are the
+synthesized standard cells of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - `Trial synthesis <trial_synthesis.rst>`_
+     - 46e4d71
+     - all
+     - synthesis
+     - met at every level
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 22,770 / 10,322 / 32,870
+     - n/a
+   * - `Trial placement <trial_placement.rst>`_, depth 8
+     - b8b2164, RTL at depth 8
+     - section / agg / top
+     - placement
+     - +293.9 / +116.1 / +102.5
+     - 0 / 0 / 0
+     - not run
+     - top 67 edges (trial route by hand)
+     - not run
+     - 25,366 / 10,335 / 32,308
+     - 48.5% / 54.1% / n/a
+   * - `Placement from a clean checkout <placement_c9843d3.rst>`_
+     - c9843d3
+     - section / agg / top
+     - placement
+     - +240.3 / +116.1 / +63.5
+     - 0 / 0 / 0
+     - not run
+     - not run
+     - not run
+     - 28,444 / 10,335 / 25,034
+     - 49.3% / 54.1% / n/a
+   * - `Testbench core_reset <bench_core_reset.rst>`_
+     - 0540d12
+     - top
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+The cell counts are given as section / aggregation / top.
