@@ -110,3 +110,83 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Liberty of each corner named: the cells of that corner, then the macros and partition views,
+# which have one view for every corner.
+proc read_corner_libraries {corners} {
+  global platform macro_masters partition_views
+  set variables {slow CELL_LIBS typical TYPICAL_CELL_LIBS fast FAST_CELL_LIBS}
+
+  set flavors [read_lefs]
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([dict get $variables $corner]) {
+      read_liberty -corner $corner $lib
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $platform/lib/NLDM/$master.lib
+    }
+    foreach view $partition_views {
+      read_liberty -corner $corner [lindex $view 1]
+    }
+  }
+  return $flavors
+}
+
+# The platform's wire values, but clock wires are taken as M5, where the tree is routed. The
+# platform's clock value has over twice the resistance of M5.
+proc set_wire_values {} {
+  global platform
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# A stage behind the clock tree. The port budgets count from the mean clock arrival, which the
+# constraints find only once the tree is marked as built.
+proc read_tree_stage {name corners} {
+  global layout_dir sdc
+  set flavors [read_corner_libraries $corners]
+  read_db $layout_dir/$name.odb
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_wire_values
+  set_cell_limits
+  return $flavors
+}
+
+# Setup, hold, clock and limit reports of a stage at each corner, and one summary line each.
+proc report_corners {stage corners} {
+  global layout_dir
+  set reports $layout_dir/reports/$stage
+
+  report_units > ${reports}_timing.rpt
+  close [open ${reports}_clock.rpt w]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "timing: %s %-7s setup %7.1f ps worst %9.1f ps total, hold %7.1f ps worst %9.1f ps total" \
+      $stage $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -fields {slew cap fanout} -digits 1 >> ${reports}_timing.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+      -fields {slew cap fanout} -digits 1 >> ${reports}_timing.rpt
+    report_clock_skew -scenes $corner -digits 1 >> ${reports}_clock.rpt
+    report_clock_skew -hold -scenes $corner -digits 1 >> ${reports}_clock.rpt
+    report_clock_latency -scenes $corner -digits 1 >> ${reports}_clock.rpt
+    report_checks -path_delay max -scenes $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+      -format end > ${reports}_${corner}_setup_failing.rpt
+    report_checks -path_delay min -scenes $corner -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 \
+      -format end > ${reports}_${corner}_hold_failing.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > ${reports}_limits.rpt
+  report_design_area
+}
+
+# Markers in a violation report of the router; the report is empty when the layout is clean.
+proc count_violations {report} {
+  set channel [open $report]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}

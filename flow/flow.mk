@@ -58,3 +58,71 @@ PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(level)/l
 $(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level),partition)))
 $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 $(eval $(call layout_rules,sja_top,top,$(PARTITION_VIEWS),$(addprefix --lef ,$(filter %.lef,$(PARTITION_VIEWS)))))
+
+# CLOCK TREE, ROUTING AND HAND-OFF
+# Stages behind the clock tree are repaired at the slow and the fast corner. The views for the
+# top are written at every corner, each in a session of its own.
+FAST_CELL_LIBS := $(call cell_libs_of,FF,$(SLOW_VTS)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+TYPICAL_CELL_LIBS := $(call cell_libs_of,TT,$(SLOW_VTS)) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
+CORNER_LIBS = FAST_CELL_LIBS="$(FAST_CELL_LIBS)" TYPICAL_CELL_LIBS="$(TYPICAL_CELL_LIBS)"
+VIEW_CORNERS := slow typical fast
+
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# $(1) level
+define routing_rules
+$$($(1)_layout)/4_cts.odb: $$($(1)_layout)/3_place.odb flow/cts.tcl flow/common.tcl flow/$(1).tcl
+	$$(call layout_step,$(1),4_cts,$$(CORNER_LIBS) $$(PNR) flow/cts.tcl)
+	@grep '^timing: 4_cts' $$($(1)_layout)/logs/4_cts.log
+
+$$($(1)_layout)/5_1_grt.odb $$($(1)_layout)/5_route.odb &: $$($(1)_layout)/4_cts.odb flow/route.tcl
+	$$(call layout_step,$(1),5_route,$$(CORNER_LIBS) $$(PNR) flow/route.tcl)
+	@grep -E '^(timing|route):|GRT-9010' $$($(1)_layout)/logs/5_route.log
+
+$$($(1)_layout)/6_final.odb $$($(1)_layout)/6_final.def $$($(1)_layout)/6_final.v $$($(1)_layout)/6_final.spef &: \
+    $$($(1)_layout)/5_route.odb flow/finish.tcl
+	$$(call layout_step,$(1),6_final,$$(CORNER_LIBS) $$(PNR) flow/finish.tcl)
+	@grep -E '^(timing|final):' $$($(1)_layout)/logs/6_final.log
+
+$$($(1)_layout)/6_final.gds: $$($(1)_layout)/6_final.def flow/gds.py
+	@echo "6_final_gds of $(1), log in $$($(1)_layout)/logs/6_final_gds.log"
+	@$$(PYTHON_EXE) flow/gds.py --top $(1) --def $$< --tech $$(LAYER_TECH) \
+	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $$(MACRO_LEFS) \
+	  --gds $$(CELL_GDS) --empty '$$(EMPTY_CELLS)' -o $$@ > $$($(1)_layout)/logs/6_final_gds.log 2>&1 \
+	  || (tail -30 $$($(1)_layout)/logs/6_final_gds.log; exit 1)
+
+$$($(1)_layout)/reports/6_final.png: $$($(1)_layout)/6_final.def flow/picture.tcl
+	$$(call layout_step,$(1),6_final_picture,QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/picture.tcl,6_final)
+
+# The timing views leave out the port drivers, which the top's own cells replace.
+$(BUILD)/$(1)/views/$(1).views.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: \
+    $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl
+	$$(call layout_step,$(1),views_slow,$$(CORNER_LIBS) SDC=$(BUILD)/$(1)/views/$(1).views.sdc VIEW_CORNER=slow \
+	  VIEWS_DIR=$(BUILD)/$(1)/views $$(PNR) flow/views.tcl,6_final)
+
+cts-$(1): $$($(1)_layout)/4_cts.odb
+route-$(1): $$($(1)_layout)/5_route.odb
+final-$(1): $$($(1)_layout)/6_final.odb $$($(1)_layout)/reports/6_final.png
+gds-$(1): $$($(1)_layout)/6_final.gds
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1) views-$(1)
+endef
+
+# $(1) level, $(2) corner
+define corner_view_rule
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl
+	$$(call layout_step,$(1),views_$(2),$$(CORNER_LIBS) SDC=$(BUILD)/$(1)/views/$(1).views.sdc VIEW_CORNER=$(2) \
+	  VIEWS_DIR=$(BUILD)/$(1)/views $$(PNR) flow/views.tcl,6_final)
+endef
+
+EMPTY_CELLS := fake(ram|regfile)_.*
+
+$(foreach level,$(PARTITIONS),$(eval $(call routing_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(foreach corner,typical fast,$(eval $(call corner_view_rule,$(level),$(corner)))))

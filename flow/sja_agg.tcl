@@ -29,3 +29,13 @@ set eco_room_cells {}
 # SCAN
 set scan_chain_clocks [lrepeat 8 clk]      ;# chain i runs from scan_in[i] to scan_out[i]
 set scan_chain_limit 800
+
+# CLOCK TREE
+set clock_port_name clk
+set clock_buffer BUFx12f_ASAP7_75t_L
+set port_buffer BUFx2_ASAP7_75t_L
+
+# REPAIR
+set setup_margin 10
+set hold_margin 2
+set hold_buffer_percent 40

@@ -1,0 +1,246 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+
+read_corner_libraries {slow fast}
+read_db $layout_dir/3_place.odb
+read_sdc $sdc
+set_wire_values
+set_cell_limits
+set_layer_ranges
+pad_eco_room
+
+# MACRO TRACK ALIGNMENT
+# The router reaches the pins of the east bank column cleanly only when that column mirrors the
+# west one on the M5 track grid. Flush with the core's edge, it left violations at its pins.
+# Each east macro is moved west by less than one track to the nearest such place.
+set block [ord::get_db_block]
+set m5_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_tracks getGridX] track_offset next_track
+set track_pitch [expr {$next_track - $track_offset}]
+set banks [macro_instances $bank_master]
+foreach inst $banks {
+  if {[$inst getOrient] eq "MY"} {
+    set west_edge [[$inst getBBox] xMax]
+  }
+}
+set residue [expr {(2 * $track_offset - $west_edge) % $track_pitch}]
+foreach inst $banks {
+  if {[$inst getOrient] eq "R0"} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - ($x - $residue) % $track_pitch}] $y
+    $inst setPlacementStatus $status
+  }
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked far ahead of the
+# registers. Their clock pins are taken off the clock before the tree is built and joined to
+# the register tree afterwards.
+set clock_port [$block findBTerm $clock_port_name]
+set macro_clock_pins {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macro_clock_pins $inst $iterm
+    $iterm disconnect
+  }
+}
+puts "clock tree: [dict size $macro_clock_pins] macros set aside"
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer
+
+# Leaf buffers of the register tree: reached from the clock port through buffers and inverters
+# alone, and driving registers. Buffers behind a clock gate are left out.
+set leaf_buffers {}
+set nets [list [$clock_port getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set drives_registers 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers && $driver ne ""} {
+    lappend leaf_buffers $driver
+  }
+}
+
+# MACRO CLOCKS
+# Each macro gets a leaf buffer of its own, since a macro clock pin loads as much as 30 flops
+# and would make a leaf of registers late. The buffer stands beside the leaf buffer nearest to
+# the macro's clock pins and is fed from the same net, so the macro is clocked with the
+# registers around it.
+dict for {macro pins} $macro_clock_pins {
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set nearest ""
+  set nearest_distance Inf
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+
+  set pin_names {}
+  foreach iterm $pins {
+    $iterm connect [[$nearest findITerm A] getNet]
+    lappend pin_names "[$macro getName]/[[$iterm getMTerm] getName]"
+  }
+  lassign [$nearest getLocation] buffer_x buffer_y
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin_names] \
+    -location [list [microns $buffer_x] [microns $buffer_y]] -buffer_name clkbuf_macro -net_name clknet_macro
+  set macro_net [[lindex $pins 0] getNet]
+  $macro_net setSigType CLOCK
+  puts [format "clock tree: %s on %s, beside %s" [$macro getName] [$macro_net getName] [$nearest getName]]
+}
+
+# SCAN CHAIN ORDER
+# The chains were stitched by location before the tree was built, so that neighbours in a
+# chain often hang on different leaves, and nearly every shift path then needed a hold cell.
+# Each chain keeps its flops and ports, and is ordered again in runs of scan_window flops:
+# within a run, leaf by leaf in the order in which the chain first reaches them. Longer runs
+# save more hold cells but lengthen the scan wires.
+set scan_window 32
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_successor [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+for {set chain 0} {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+  set flops {}
+  set flop [scan_successor [$scan_in getNet]]
+  while {$flop ne ""} {
+    lappend flops $flop
+    set flop [scan_successor [[$flop findITerm QN] getNet]]
+  }
+
+  set order {}
+  set runs 0
+  for {set first 0} {$first < [llength $flops]} {incr first $scan_window} {
+    set leaves {}
+    foreach flop [lrange $flops $first [expr {$first + $scan_window - 1}]] {
+      dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    }
+    lappend order {*}[concat {*}[dict values $leaves]]
+    incr runs [dict size $leaves]
+  }
+  set order [move_ends_inward $order]
+
+  set previous [$scan_in getNet]
+  foreach flop $order {
+    set input [$flop findITerm SI]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+
+    # A buffer that served only this scan input goes.
+    set driver [$old_net getFirstOutput]
+    if {$driver ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  $scan_out disconnect
+  $scan_out connect $previous
+  puts "scan: chain $chain, [llength $flops] flops in $runs runs of one leaf"
+}
+
+# PORT BUFFERS
+# A port that switches must reach logic through a buffer. An input may feed registers, buffers
+# and inverters, and an output needs a net of its own, driven by a buffer or an inverter. The
+# scan outputs lost their buffers when the chains were stitched, and an input may feed gates
+# directly (such as the ready of the result stream). Each of these gets a buffer.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+set db [ord::get_db]
+set buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || $port eq $clock_port} {
+    continue
+  }
+  lassign [$port getFirstPinLocation] found x y
+  if {[$port getIoType] eq "INPUT"} {
+    set gates [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      expr {![[$inst getMaster] isSequential] && ![is_buffer $inst]}
+    }]
+    if {1 ni $gates} {
+      continue
+    }
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -location [list [microns $x] [microns $y]] -buffer_name port_buffer -net_name port_net
+  } else {
+    set driver [$net getFirstOutput]
+    if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      continue
+    }
+    set suffix [string map {[ _ ] ""} [$port getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$suffix]
+    set port_net [odb::dbNet_create $block port_net_$suffix]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $port disconnect
+    $port connect $port_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  incr buffers
+}
+puts "ports: $buffers buffers added"
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+report_corners 4_1_tree {slow fast}
+
+# REPAIR
+# Every input port, many shift paths and every macro input (50 ps at each corner) need hold
+# cells, more than the default cap on them allows. Hold repair alone may use the delay cells,
+# which give that delay in fewer cells than buffers do.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_cell_limits
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners 4_cts {slow fast}
+write_stage 4_cts

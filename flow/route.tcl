@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_tree_stage 4_cts {slow fast}
+set_layer_ranges
+pad_eco_room
+set reports $layout_dir/reports
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners 5_1_grt_before {slow fast}
+
+# REPAIR ON GLOBAL ROUTES
+# Hold repair aims at zero here. The margin was kept at the tree, and cells added now land in
+# rows that are already full.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
+set_cell_limits
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_corners 5_1_grt {slow fast}
+write_stage 5_1_grt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_route_drc.rpt -verbose 1
+puts "route: [count_violations $reports/5_route_drc.rpt] violations after detailed routing"
+write_stage 5_route
