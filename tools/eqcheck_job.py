@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--remove-output", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE, held at the start")
+    parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600, help="seconds")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -82,6 +84,12 @@ def main():
     ]
     if constants:
         lines.append(f"constants: {{{constants}}}")
+    # Scan flops hold the complement of the synthesized flops, so both designs start from
+    # their reset; the partitions' reset is synchronous and registered at the pin.
+    resets = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.reset))
+    if resets:
+        lines.append(f"reset: {{{resets}}}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     if hints:
         lines.append(f"hints: {quoted(hints)}")
     # Glitches and crossings between clocks are left to the crossing checks of sign-off.

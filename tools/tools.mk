@@ -35,7 +35,8 @@ $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(5))
   || { cat $(BUILD)/$(1)/eqcheck/ref.log; exit 1; }
 python3 tools/eqcheck_job.py --top $(1) --netlist $(2) --stages $(3) --work $(BUILD)/$(1)/eqcheck \
   $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(5)) $(addprefix --clock ,$(6)) \
-  --remove-output scan_out --constant scan_en=0 --wall $(EQCHECK_WALL) --threads $(THREADS)
+  --remove-output scan_out --constant scan_en=0 $(addprefix --reset ,$(RESETS_$(1))) \
+  --wall $(EQCHECK_WALL) --threads $(THREADS)
 cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml
 endef
 
