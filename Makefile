@@ -94,6 +94,9 @@ synth: $(addprefix synth-,$(LEVELS))
 CLOCKS_sja_section := clk
 CLOCKS_sja_agg := clk
 CLOCKS_sja_top := clk ring_clk
+RESETS_sja_section := rst_n=0
+RESETS_sja_agg := rst_n=0
+RESETS_sja_top := rst_n=0 ring_rst_n=0
 
 define equivalence_target
 equiv-$(1): $(BUILD)/$(1)/synth/$(1).v

@@ -33,12 +33,15 @@ step cases python3 model/make_cases.py --check
 
 # FUNCTION AT EVERY LEVEL
 for level in sja_section sja_agg sja_top; do
-  step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench \
+  step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
     --out "build/signoff/$level.function" -j 4
 done
 
 # SECTION THROUGH GLOBAL PLACEMENT
 step place-sja_section make place-sja_section THREADS=8
+step constraints-sja_section scripts/constraint_matches.sh build/sja_section/layout/logs/2_floorplan.log \
+  build/sja_section/layout/logs/3_1_global.log build/sja_section/layout/logs/3_place.log \
+  build/sja_section/layout/logs/3_place_timing.log
 step floorplan-sja_section make check-floorplan-sja_section
 step equiv-sja_section make equiv-sja_section NETLIST=build/sja_section/layout/3_place.v
 
