@@ -143,10 +143,13 @@ Address      Register          Acc   Content
                                      0 none, 1 done, 2 refused, 3 abandoned
 ===========  ================  ====  ==========================================
 
-Counters are 32 bits wide, wrap, and are cleared by a core reset. A write to a
-read-only or unknown core address, a seed write while the unit is not ``IDLE`` and
-drained, a mode value of 3, any command or mode change while a command is pending, and
-a seed read while a command is pending are refused. A refused access changes nothing
+Counters are 32 bits wide, wrap, and are cleared by a core reset. Each counts what
+happened up to two cycles before the snapshot. A write to a read-only or unknown core
+address, a read of ``COMMAND`` or of an unknown core address, a seed write while the unit
+is not ``IDLE`` and drained, a mode value of 3, a command value other than 1 or 2, any
+command or mode change while a command is pending, and a seed read while a command is
+pending are refused. A write to ``SNAPSHOT`` or ``NODE_STATUS`` answers ``error``, and so
+does an unknown ring-side address. ``RECORDS`` counts the end marker too. A refused access changes nothing
 and leaves ``SNAPSHOT`` at zero for a read. Writing the mode that is already in force
 changes nothing and is not a command.
 
