@@ -80,8 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sja_agg.func.sdc",
-      "constraints/sja_agg.shift.sdc"
+      "constraints/sja_agg.func.sdc"
     ]
   },
   "goal": null,

@@ -80,8 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sja_section.func.sdc",
-      "constraints/sja_section.shift.sdc"
+      "constraints/sja_section.func.sdc"
     ]
   },
   "goal": null,

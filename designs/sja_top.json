@@ -94,8 +94,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/sja_top.func.sdc",
-      "constraints/sja_top.shift.sdc"
+      "constraints/sja_top.func.sdc"
     ]
   },
   "goal": null,

@@ -49,6 +49,13 @@ output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# Clocks and the asynchronous resets carry no delay, but their pins see the same driver.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # In scan shift the functional ports keep their budgets and the scan ports take a quarter period.
 [[timing.port]]
 name = "*"
