@@ -6,6 +6,13 @@ import shutil
 import sys
 
 
+# The reference writes x where the RTL reads past the end of an array, leaves a net undriven or
+# relies on full_case or parallel_case. Such an x is taken as any value, because under
+# golden_x: free the netlist has to match every value at once, which holds only where the search
+# also proves the case unreachable.
+UNKNOWN_KINDS = ("x", "undriven", "full_case", "parallel_case")
+
+
 def remove_outputs(text, module, ports):
     """Turn output ports of one module into plain wires, as the reference drops them too."""
     match = re.search(r"\bmodule\s+" + re.escape(module) + r"\s*\((.*?)\);", text, re.S)
@@ -26,6 +33,22 @@ def remove_outputs(text, module, ports):
     return text[:match.start()] + f"module {module}({', '.join(kept)});" + body + text[end:]
 
 
+def unknown_bits(path):
+    """Kinds of finding for which the reference holds x, counted from the findings file."""
+    if not os.path.exists(path):
+        sys.exit(f"eqcheck_job: no findings file {path}")
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            kind = line.split(" ", 1)[0]
+            if kind in UNKNOWN_KINDS:
+                counts[kind] = counts.get(kind, 0) + 1
+    if counts:
+        listed = ", ".join(f"{kind} ({count})" for kind, count in sorted(counts.items()))
+        print(f"eqcheck_job: golden_x is dont_care for the reference's findings {listed}")
+    return counts
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -42,6 +65,7 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE, held at the start")
     parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--findings", help="findings of the reference; default in/ref.findings")
     parser.add_argument("--wall", type=int, default=3600, help="seconds")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -65,6 +89,9 @@ def main():
         shutil.copytree(args.stages, target)
         hints = ["in/stages"]
 
+    findings = args.findings or os.path.join(inputs, "ref.findings")
+    golden_x = "dont_care" if unknown_bits(findings) else "free"
+
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.constant))
     lines = [
         "input_paths:",
@@ -74,7 +101,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.lib)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
         "report_json: 'report.json'",
@@ -84,8 +111,6 @@ def main():
     ]
     if constants:
         lines.append(f"constants: {{{constants}}}")
-    # Scan flops hold the complement of the synthesized flops, so both designs start from
-    # their reset; the partitions' reset is synchronous and registered at the pin.
     resets = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.reset))
     if resets:
         lines.append(f"reset: {{{resets}}}")

@@ -36,7 +36,7 @@ $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(5))
 python3 tools/eqcheck_job.py --top $(1) --netlist $(2) --stages $(3) --work $(BUILD)/$(1)/eqcheck \
   $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS) $(5)) $(addprefix --clock ,$(6)) \
   --remove-output scan_out --constant scan_en=0 $(addprefix --reset ,$(RESETS_$(1))) \
-  --wall $(EQCHECK_WALL) --threads $(THREADS)
+  --findings $(BUILD)/$(1)/eqcheck/in/ref.findings --wall $(EQCHECK_WALL) --threads $(THREADS)
 cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml
 endef
 
