@@ -94,7 +94,7 @@ synth: $(addprefix synth-,$(LEVELS))
 CLOCKS_sja_section := clk
 CLOCKS_sja_agg := clk
 CLOCKS_sja_top := clk ring_clk
-RESETS_sja_section := rst_n=0
+# Resets held at the start of a job. A level without one is compared from any power-up.
 RESETS_sja_agg := rst_n=0
 RESETS_sja_top := rst_n=0 ring_rst_n=0
 
