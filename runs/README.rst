@@ -54,6 +54,28 @@ synthesized standard cells of the level.
      - not run
      - 28,444 / 10,335 / 25,034
      - 49.3% / 54.1% / n/a
+   * - `Routed partitions <partition_route_202a8c0.rst>`_
+     - 202a8c0
+     - section / agg
+     - routed, GDS, views
+     - +277.2 / +28.8
+     - 0 / 0
+     - +5.2 / +4.1 at FF
+     - 10 / 5 tracks, last route
+     - 0 / 0
+     - 28,444 / 10,335
+     - not measured
+   * - `Mutants <mutants.rst>`_
+     - 1c68e30
+     - all
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `Testbench core_reset <bench_core_reset.rst>`_
      - 0540d12
      - top
