@@ -207,13 +207,18 @@ foreach port [$block getBTerms] {
     if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [is_buffer [$driver getInst]]} {
       continue
     }
+    # The port keeps its own net, which the netlist writes under the port's name, and the
+    # driver and the other loads move to a new net. Moving the port instead would leave a
+    # net named like the port on the driver side, which reads as a second driver of it.
     set suffix [string map {[ _ ] ""} [$port getName]]
     set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$suffix]
-    set port_net [odb::dbNet_create $block port_net_$suffix]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    $port disconnect
-    $port connect $port_net
+    set source_net [odb::dbNet_create $block port_source_$suffix]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $source_net
+    }
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
   }
