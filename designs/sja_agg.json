@@ -66,7 +66,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=hot_group",
-      "+test=clear"
+      "+test=clear",
+      "+test=aliasing"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_agg"

@@ -34,6 +34,7 @@ module sja_result_monitor
   longint      evictions = 0;
   int          records_before_marker = 0;
   int          closed_records = 0;
+  int          last_drain_slot [4] = '{-1, -1, -1, -1};  // per aggregation bank, since the last marker
 
   bit          keep_log = 1'b0;
   record_t     log [$];
@@ -57,6 +58,7 @@ module sja_result_monitor
     closed_sum.delete();
     records_before_marker = 0;
     closed_records = 0;
+    last_drain_slot = '{-1, -1, -1, -1};
   endfunction
 
   function automatic bit next_ready();
@@ -101,6 +103,18 @@ module sja_result_monitor
     case (kind)
       KIND_EVICT, KIND_DRAIN: begin
         if (kind == KIND_EVICT) evictions++;
+
+        // A flush empties each bank's slots in slot order
+        if (kind == KIND_DRAIN) begin
+          int bank;
+          int slot;
+          bank = group % 4;
+          slot = (group / 4) % 128;
+          if (slot <= last_drain_slot[bank])
+            fail($sformatf("drain record of group %h (bank %0d slot %0d) after slot %0d of the same flush",
+                           group, bank, slot, last_drain_slot[bank]));
+          last_drain_slot[bank] = slot;
+        end
         if (record_count(record) == 0)
           fail($sformatf("record %h of group %h has a zero count", record, group));
         if (!open_count.exists(group)) begin
@@ -119,6 +133,7 @@ module sja_result_monitor
         open_count.delete();
         open_sum.delete();
         records_before_marker = 0;
+        last_drain_slot = '{-1, -1, -1, -1};
         markers++;
       end
       default: fail($sformatf("record %h has kind 0", record));
@@ -137,6 +152,7 @@ module sja_result_monitor
       open_sum.delete();
       records_since_reset = 0;
       records_before_marker = 0;
+      last_drain_slot = '{-1, -1, -1, -1};
       waiting = 1'b0;
       was_valid = 1'b0;
       if (armed && res_valid !== 1'b0) fail("res_valid is high while the core is in reset");

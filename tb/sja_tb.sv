@@ -126,6 +126,7 @@ module sja_tb;
   int          interval_start = 0;         // first accepted row not yet closed by a marker
   int          reset_base = 0;             // first accepted row since the last core reset
   longint      watchdog_cycles = 400000;
+  longint      core_release_cycle = 0;     // cycle in which rst_n last rose
 
   longint unsigned expect_count [int];
   longint unsigned expect_sum [int];
@@ -313,6 +314,7 @@ module sja_tb;
     sender.drop_pending();
     wait_cycles(hold_cycles);
     rst_n = 1'b1;
+    core_release_cycle = cycle;
     after_core_reset();
   endtask
 
@@ -1187,6 +1189,116 @@ module sja_tb;
     end
   endtask
 
+  // ARBITRATION ORDER
+  // A bank grants the first requesting lane at or after its pointer, and the pointer moves
+  // on by one when the lane it points at is granted. After a core reset every pointer is
+  // at lane 0. The runs use bursts in which a lane other than the pointer's is granted only
+  // when it is the last one left, so the order is also that of an arbiter whose pointer
+  // moves past any granted lane.
+  function automatic void expect_grants(inout int pointer, input bit [7:0] requests, output int order [$]);
+    order.delete();
+    while (requests != 0) begin
+      int granted;
+      granted = -1;
+      for (int step = 0; step < LANES && granted < 0; step++)
+        if (requests[(pointer + step) % LANES]) granted = (pointer + step) % LANES;
+      order.push_back(granted);
+      requests[granted] = 1'b0;
+      if (granted == pointer) pointer = (pointer + 1) % LANES;
+    end
+  endfunction
+
+  // Lanes send probes of one bank in the same cycle, with groups that share one slot of an
+  // aggregation bank. Each survivor evicts the one before it, so the evicted groups give the
+  // lanes in the order their rows left the bank. Banks r and r + 4 are driven together,
+  // one cycle apart, into aggregation banks 0 and 1.
+  task automatic check_arbitration_order(logic [31:0] keys [$], bit [7:0] bursts [$]);
+    int pointer [8];
+    int checked;
+    foreach (pointer[bank]) pointer[bank] = 0;
+    checked = 0;
+    wait_drained();
+    wait_credits_full();
+    for (int round = 0; round < 4; round++)
+      foreach (bursts[burst]) begin
+        int expected [2][$];
+        int seen [2][$];
+        int slot;
+        slot = 1 + 2 * round + burst;
+        for (int half = 0; half < 2; half++) begin
+          int order [$];
+          int bank_pointer;
+          bank_pointer = pointer[round + 4 * half];
+          expect_grants(bank_pointer, bursts[burst], order);
+          pointer[round + 4 * half] = bank_pointer;
+          expected[half] = order;
+          if (!model.probe(keys[round + 4 * half])) fail("arbitration key does not hit the filter");
+        end
+        monitor.log.delete();
+        monitor.keep_log = 1'b1;
+        sender.set_hold(1'b1);
+        for (int lane = 0; lane < LANES; lane++)
+          if (bursts[burst][lane])
+            for (int half = 0; half < 2; half++)
+              send_probe(lane, keys[round + 4 * half], {5'(lane + 1), 7'(slot), 2'(half)}, random_word());
+        sender.set_hold(1'b0);
+        wait_sent();
+        wait_drained();
+        wait_cycles(40);
+        monitor.keep_log = 1'b0;
+        foreach (monitor.log[position]) begin
+          logic [13:0] group;
+          group = record_group(monitor.log[position].data);
+          if (record_kind(monitor.log[position].data) == KIND_EVICT && group[8:2] == 7'(slot) && group[1] == 1'b0)
+            seen[group[0]].push_back(int'(group[13:9]) - 1);
+        end
+        for (int half = 0; half < 2; half++) begin
+          string expected_text;
+          string seen_text;
+          bit    match;
+          expected_text = "";
+          seen_text = "";
+          match = seen[half].size() == expected[half].size() - 1;
+          for (int position = 0; position < expected[half].size() - 1; position++) begin
+            expected_text = {expected_text, $sformatf(" %0d", expected[half][position])};
+            if (match && seen[half][position] != expected[half][position]) match = 1'b0;
+          end
+          foreach (seen[half][position]) seen_text = {seen_text, $sformatf(" %0d", seen[half][position])};
+          if (!match)
+            fail($sformatf("bank %0d, lanes %b at once: evictions in lane order%s, expected%s", round + 4 * half,
+                           bursts[burst], seen_text, expected_text));
+          else
+            $display("bank %0d, lanes %b at once: evictions in lane order%s", round + 4 * half, bursts[burst],
+                     seen_text);
+          checked++;
+        end
+        wait_credits_full();
+      end
+    $display("arbitration order checked for %0d bursts", checked);
+  endtask
+
+  // The aggregation clears its slots for 128 cycles after a core reset, so a STATUS taken in
+  // that time must not show it ready.
+  task automatic check_aggregation_clear();
+    logic [31:0] value;
+    logic [1:0]  status;
+    int          early;
+    core_reset(8);
+    early = 0;
+    do begin
+      ring.read(REG_STATUS, value, status);
+      if (status == RING_DONE && ring.last_frame_cycle < core_release_cycle + 128) begin
+        early++;
+        if (value[STATUS_AGG_READY])
+          fail($sformatf("STATUS %h shows the aggregation ready %0d cycles after the core reset ended",
+                         value, ring.last_frame_cycle - core_release_cycle));
+      end
+    end while (ring.last_frame_cycle < core_release_cycle + 128);
+    $display("STATUS read %0d times within 128 cycles of the core reset's end", early);
+    if (early == 0) fail("no STATUS read landed within 128 cycles of the core reset's end");
+    wait_core_ready();
+  endtask
+
   // RUN: CORE RESET
   task automatic test_core_reset();
     logic [1:0]  status;
@@ -1235,19 +1347,28 @@ module sja_tb;
         if (value != 0) fail($sformatf("counter %h reads %0d after core reset", counters[position], value));
       end
     end
-    // Rows 0, 13 and 31 of every section, all written non-zero before the reset
+    // Every seed row, all written non-zero before the reset
     for (int section = 0; section < SECTIONS; section++)
-      for (int sample = 0; sample < 3; sample++) begin
-        int row;
-        row = (sample == 0) ? 0 : (sample == 1) ? 13 : 31;
+      for (int row = 0; row < SEED_ROWS; row++) begin
         if (model.seeds[section][row] == 0) fail($sformatf("seed %0d/%0d was not written non-zero", section, row));
         read_register(seed_address(section, row), value);
         if (value != 0) fail($sformatf("seed %0d/%0d reads %h after core reset", section, row, value));
       end
 
-    // The filter survives: the same seeds find the same keys
+    // Two lanes, then five with the pointer at lane 2 passing lane 4
     write_seeds();
     set_mode(MODE_PROBE);
+    check_arbitration_order(keys, '{8'b0000_0011, 8'b0001_1111});
+
+    // A core reset returns every pointer to lane 0, whatever the bursts left in them
+    set_mode(MODE_IDLE);
+    wait_drained();
+    check_aggregation_clear();
+    write_seeds();
+    set_mode(MODE_PROBE);
+    check_arbitration_order(keys, '{8'hff});
+
+    // The filter survives: the same seeds find the same keys
     foreach (keys[position]) send_probe(position % LANES, keys[position], 14'(position), random_word());
     wait_sent();
     flush_and_check("probes after core reset");
@@ -1527,6 +1648,25 @@ module sja_tb;
     wait_sent();
     monitor.set_ready(3);
     flush_and_check("mixed groups, bursty res_ready");
+
+    // Every aggregation bank backed up at once, with a fighting pair and many slots in use
+    // in each, then a flush drained against a slow receiver
+    monitor.set_ready(1, 20);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < 96; row++) begin
+        logic [1:0]  bank;
+        logic [13:0] group;
+        bank = 2'((row + lane) % 4);
+        case ((row / 4 + lane) % 3)
+          0: group = {5'd1, 7'd9, bank};
+          1: group = {5'd2, 7'd9, bank};
+          default: group = {5'd3, 7'(lane * 16 + row % 16), bank};
+        endcase
+        send_probe(lane, keys[(row * 7 + lane) % 64], group, random_word());
+      end
+    wait_sent();
+    monitor.set_ready(1, 30);
+    flush_and_check("every bank backed up, slow receiver");
     monitor.set_ready(0);
     for (int lane = 0; lane < LANES; lane++)
       for (int row = 0; row < 20; row++) send_probe(lane, keys[row], 14'h1235, random_word());
@@ -1587,6 +1727,105 @@ module sja_tb;
     wait_sent();
     set_mode(MODE_PROBE);
     for (int row = 0; row < 64; row++) send_probe(row % LANES, keys[row % 48], 14'(row % 13), random_word());
+  endtask
+
+  // RUN: ALIASING
+  // One section at a time hashes the key and the other three take all-zero seeds, so they
+  // hit on every key once anything is built. The probed section alone then decides whether
+  // a row survives. Its rows 0 to 16 put key bits [16:0] straight onto the index, and rows
+  // 17 to 31 repeat some of them, so keys that differ in those bits share an index.
+  task automatic write_changed_seeds(logic [16:0] previous [4][32]);
+    logic [1:0] status;
+    logic [1:0] result;
+    for (int section = 0; section < SECTIONS; section++)
+      for (int row = 0; row < SEED_ROWS; row++)
+        if (model.seeds[section][row] != previous[section][row]) begin
+          ring.write(seed_address(section, row), 32'(model.seeds[section][row]), status);
+          if (status != RING_DONE) fail($sformatf("seed write %0d/%0d answered status %0d", section, row, status));
+        end
+    ring.outcome(result);
+    if (result != OUTCOME_DONE) fail($sformatf("last seed write ended with outcome %0d", result));
+  endtask
+
+  task automatic test_aliasing();
+    logic [16:0] previous [4][32];
+    watchdog_cycles = 80000;
+    start_unit();
+    previous = model.seeds;
+
+    for (int target = 0; target < SECTIONS; target++) begin
+      logic [31:0] built [$];
+      int          first_lane;
+
+      // Seeds of this round
+      for (int row = 0; row < SEED_ROWS; row++) begin
+        if (target > 0) model.set_seed(target - 1, row, 17'd0);
+        if (row < 17) model.set_seed(target, row, 17'(1) << row);
+        else if (row < 31) model.set_seed(target, row, 17'(1) << (row - 17));
+        else model.set_seed(target, row, 17'h1c000);
+      end
+      write_changed_seeds(previous);
+      previous = model.seeds;
+
+      // Two builds per bank, so every lane builds last in both halves
+      set_mode(MODE_BUILD);
+      for (int bank = 0; bank < 8; bank++)
+        for (int copy = 0; copy < 2; copy++) begin
+          logic [31:0] word;
+          logic [16:0] index;
+          logic [31:0] key;
+          word = random_word();
+          index = {3'(bank), word[13:0]} ^ model.index_of(target, {word[31:17], 17'd0});
+          key = {word[31:17], index};
+          index = model.index_of(target, key);
+          if (index[16:14] != 3'(bank)) fail("aliasing key is not in its bank");
+          built.push_back(key);
+          send_build((bank + 4 * copy) % LANES, key);
+        end
+      wait_sent();
+      set_mode(MODE_PROBE);
+
+      // Every built key and every key one bit of [16:0] away from it, probed twice. The
+      // lanes that stay idle in the first pass carried builds last, and the second pass
+      // shows any bit that a probe set. The first pass also probes every other bit of the
+      // word of one build per bank. Keys that the seeds map onto a built key's index must hit.
+      first_lane = (target % 2 == 0) ? 4 : 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        int count;
+        count = 0;
+        foreach (built[position]) begin
+          for (int flip = 0; flip <= 17; flip++) begin
+            logic [31:0] key;
+            key = (flip == 17) ? built[position] : built[position] ^ (32'd1 << flip);
+            send_probe((first_lane + 4 * pass + count % 4) % LANES, key, 14'(flip * 16 + position % 16),
+                       random_word());
+            count++;
+          end
+          if (pass == 0 && position % 2 == 0)
+            for (int bit_number = 1; bit_number < 64; bit_number++)
+              if ($countones(bit_number) > 1) begin
+                send_probe((first_lane + count % 4) % LANES, built[position] ^ 32'(bit_number),
+                           14'(1024 + bit_number), random_word());
+                count++;
+              end
+          if (position < 2) begin
+            for (int row = 17; row < SEED_ROWS; row++) begin
+              logic [31:0] key;
+              key = built[position] ^ (32'd1 << row) ^ ((row < 31) ? 32'd1 << (row - 17) : 32'h1c000);
+              send_probe((first_lane + 4 * pass + count % 4) % LANES, key, 14'(512 + row), random_word());
+              if (!model.probe(key)) fail("aliasing: a key that shares a built index does not hit the model");
+              count++;
+            end
+          end
+        end
+        wait_sent();
+        wait_drained();
+      end
+      flush_and_check($sformatf("keys near built keys in section %0d", target));
+      set_mode(MODE_IDLE);
+      wait_drained();
+    end
+    set_mode(MODE_PROBE);
   endtask
 
   // RUN: STARVATION
@@ -1652,7 +1891,7 @@ module sja_tb;
     void'($value$plusargs("cases=%s", case_folder));
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "double_grant", "epoch", "flush", "ring", "core_reset", "ring_reset",
-                            "hot_group", "clear", "starvation"}))
+                            "hot_group", "clear", "aliasing", "starvation"}))
       give_up($sformatf("unknown run %s", test_name));
     configured = 1'b1;
     wait (run_ended);
@@ -1728,6 +1967,14 @@ module sja_tb;
     wait (configured);
     if (test_name == "clear") begin
       test_clear();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "aliasing") begin
+      test_aliasing();
       run_ended = 1'b1;
     end
   end
