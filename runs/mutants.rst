@@ -39,3 +39,50 @@ behaviour that the specification defines.
 The cure is directed: probes of never-built keys one word bit and one bit-index bit away
 from built keys in every bank, a read-back of every seed row, and arbitration-order
 checks at the lane credits.
+
+Second run at the top
+---------------------
+
+The testbench gained a tenth run, ``aliasing``, in which each section in turn decides
+alone whether a probe survives (the other three hold zero seeds). Two keys are built per
+bank, every key one index bit away from a built key must miss, every other bit of one
+built word per bank must miss, and keys that the seeds map onto a built index must hit.
+``core_reset`` now reads back all 128 seed rows and checks the arbitration order of each
+bank at the ports, and ``hot_group`` backs up all four aggregation banks at once.
+
+===============  ======================  ====================  ========
+Level            Caught, all modules     Caught, control       Time (s)
+===============  ======================  ====================  ========
+``sja_top``      28 of 30 (bar 26)       19 of 20 (bar 14)     986
+===============  ======================  ====================  ========
+
+The mutants of the first run were repeated against the new testbench one by one:
+
+=========  =========  ===================================================================
+Level      Mutant     Result
+=========  =========  ===================================================================
+top        0, 21, 26  caught by ``aliasing``
+top        12         caught by ``aliasing`` and by the seed read-back
+top        93         caught by the arbitration order in ``core_reset``
+top        22         not caught: the ring's read port reads the head again every cycle,
+                      so extra reads while a lane is empty change no output
+top        23         not caught: no port shows a fixed cycle after ``rst_n`` rises, so a
+                      reset synchronizer that releases one edge early is not observable
+top        108        not caught: a row held in ``IDLE`` issuing during the mode change
+                      takes the same operation, and only the change's own end moves
+section    2, 92      caught by the arbitration order in ``core_reset``
+section    100        caught by ``aliasing``
+section    23         not caught, cause not found: the pointer's reset looks forced, yet
+                      every bank served in the specified order with the mutant on
+section    18, 91     not attempted: the dispatch port's choice of bank shows at the pins
+                      only as timing under contention
+agg        90         caught by the back-pressure phase of ``hot_group``
+agg        13         not caught: a stalled drain goes back over slots already empty,
+                      which only lengthens the flush
+agg        26         not caught: in zero-delay simulation a FIFO entry with an inverted
+                      clock loads the same value half a cycle early
+agg        97         not caught: the extra ``cfg_done`` needs a bank busy at the end of a
+                      clear, and nothing reaches the banks during one
+=========  =========  ===================================================================
+
+The section and aggregation levels were not run through the sign-off mutants check again.
