@@ -169,9 +169,20 @@ for {set chain 0} {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL
       odb::dbNet_destroy $old_net
     }
   }
+  # The port's old net must not keep a name that reads as the port's, and a buffer left
+  # with no load goes.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
+  if {$old_net ne "NULL" && $old_net ne $previous} {
+    set name [$old_net getName]
+    remove_dangling_net $old_net
+    set left [$block findNet $name]
+    if {$left ne "NULL"} {
+      $left rename "scan_tail_$chain"
+    }
+  }
   puts "scan: chain $chain, [llength $flops] flops in $runs runs of one leaf"
 }
 

@@ -18,32 +18,32 @@ $$($(1)_layout)/2_floorplan.odb.stamp: FORCE $(BUILD)/$(1)/synth/$(1).v constrai
 $$($(1)_layout)/2_floorplan.odb : $$($(1)_layout)/2_floorplan.odb.stamp
 	$$(call layout_step,$(1),2_floorplan,$$(PNR) flow/floorplan.tcl)
 
-$$($(1)_layout)/3_1_global.odb.stamp: FORCE $$($(1)_layout)/2_floorplan.odb flow/place_global.tcl
+$$($(1)_layout)/3_1_global.odb.stamp: FORCE $$($(1)_layout)/2_floorplan.odb flow/place_global.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc flow/scan.tcl $(wildcard flow/*_$(2).tcl)
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/2_floorplan.odb flow/place_global.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/2_floorplan.odb flow/place_global.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc flow/scan.tcl $(wildcard flow/*_$(2).tcl)
 
 $$($(1)_layout)/3_1_global.odb : $$($(1)_layout)/3_1_global.odb.stamp
 	$$(call layout_step,$(1),3_1_global,$$(PNR) flow/place_global.tcl)
 
-$$($(1)_layout)/3_place.odb.stamp: FORCE $$($(1)_layout)/3_1_global.odb flow/place_detail.tcl
+$$($(1)_layout)/3_place.odb.stamp: FORCE $$($(1)_layout)/3_1_global.odb flow/place_detail.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_1_global.odb flow/place_detail.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_1_global.odb flow/place_detail.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/3_place.odb : $$($(1)_layout)/3_place.odb.stamp
 	$$(call layout_step,$(1),3_place,$$(PNR) flow/place_detail.tcl)
 
-$$($(1)_layout)/3_place.timed.stamp: FORCE $$($(1)_layout)/3_place.odb flow/timing.tcl
+$$($(1)_layout)/3_place.timed.stamp: FORCE $$($(1)_layout)/3_place.odb flow/timing.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_place.odb flow/timing.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_place.odb flow/timing.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/3_place.timed : $$($(1)_layout)/3_place.timed.stamp
 	$$(call layout_step,$(1),3_place_timing,$$(PNR) flow/timing.tcl,3_place)
 	@grep '^timing:' $$($(1)_layout)/logs/3_place_timing.log
 	@touch $$@
 
-$$($(1)_layout)/reports/3_place.png.stamp: FORCE $$($(1)_layout)/3_place.odb flow/picture.tcl
+$$($(1)_layout)/reports/3_place.png.stamp: FORCE $$($(1)_layout)/3_place.odb flow/picture.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_place.odb flow/picture.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_place.odb flow/picture.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/reports/3_place.png : $$($(1)_layout)/reports/3_place.png.stamp
 	$$(call layout_step,$(1),3_place_picture,QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/picture.tcl,3_place)
@@ -60,9 +60,9 @@ endef
 
 # Views of a placed partition for the top, from the stage that ABSTRACT_STAGE names.
 define abstract_rules
-$(BUILD)/$(1)/layout/abstract/$(1).lef.stamp: FORCE $(BUILD)/$(1)/layout/$(ABSTRACT_STAGE).odb flow/abstract.tcl
+$(BUILD)/$(1)/layout/abstract/$(1).lef.stamp: FORCE $(BUILD)/$(1)/layout/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $(BUILD)/$(1)/layout/$(ABSTRACT_STAGE).odb flow/abstract.tcl
+	@flow/content_stamp.sh $$@ "" $(BUILD)/$(1)/layout/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/layout/abstract/$(1).lef $(BUILD)/$(1)/layout/abstract/$(1).lib &: $(BUILD)/$(1)/layout/abstract/$(1).lef.stamp
 	$$(call layout_step,$(1),abstract,$$(PNR) flow/abstract.tcl,$(ABSTRACT_STAGE))
@@ -92,41 +92,41 @@ LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # $(1) level
 define routing_rules
-$$($(1)_layout)/4_cts.odb.stamp: FORCE $$($(1)_layout)/3_place.odb flow/cts.tcl flow/common.tcl flow/$(1).tcl
+$$($(1)_layout)/4_cts.odb.stamp: FORCE $$($(1)_layout)/3_place.odb flow/cts.tcl flow/common.tcl flow/$(1).tcl flow/scan.tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_place.odb flow/cts.tcl flow/common.tcl flow/$(1).tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/3_place.odb flow/cts.tcl flow/common.tcl flow/$(1).tcl flow/scan.tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/4_cts.odb : $$($(1)_layout)/4_cts.odb.stamp
 	$$(call layout_step,$(1),4_cts,$$(CORNER_LIBS) $$(PNR) flow/cts.tcl)
 	@grep '^timing: 4_cts' $$($(1)_layout)/logs/4_cts.log
 
-$$($(1)_layout)/5_1_grt.odb.stamp: FORCE $$($(1)_layout)/4_cts.odb flow/route.tcl
+$$($(1)_layout)/5_1_grt.odb.stamp: FORCE $$($(1)_layout)/4_cts.odb flow/route.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/4_cts.odb flow/route.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/4_cts.odb flow/route.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/5_1_grt.odb $$($(1)_layout)/5_route.odb &: $$($(1)_layout)/5_1_grt.odb.stamp
 	$$(call layout_step,$(1),5_route,$$(CORNER_LIBS) $$(PNR) flow/route.tcl)
 	@grep -E '^(timing|route):|GRT-9010' $$($(1)_layout)/logs/5_route.log
 
-$$($(1)_layout)/6_final.odb.stamp: FORCE $$($(1)_layout)/5_route.odb flow/finish.tcl
+$$($(1)_layout)/6_final.odb.stamp: FORCE $$($(1)_layout)/5_route.odb flow/finish.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/5_route.odb flow/finish.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/5_route.odb flow/finish.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/6_final.odb $$($(1)_layout)/6_final.def $$($(1)_layout)/6_final.v $$($(1)_layout)/6_final.spef &: $$($(1)_layout)/6_final.odb.stamp
 	$$(call layout_step,$(1),6_final,$$(CORNER_LIBS) $$(PNR) flow/finish.tcl)
 	@grep -E '^(timing|final):' $$($(1)_layout)/logs/6_final.log
 
-$$($(1)_layout)/6_final.gds.stamp: FORCE $$($(1)_layout)/6_final.def flow/gds.py
+$$($(1)_layout)/6_final.gds.stamp: FORCE $$($(1)_layout)/6_final.def flow/gds.py flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.def flow/gds.py
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.def flow/gds.py flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/6_final.gds : $$($(1)_layout)/6_final.gds.stamp
 	@echo "6_final_gds of $(1), log in $$($(1)_layout)/logs/6_final_gds.log"
 	@$$(PYTHON_EXE) flow/gds.py --top $(1) --def $$($(1)_layout)/6_final.def --tech $$(LAYER_TECH) --lef $$(TECH_LEF) $$(CELL_LEFS) $$(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $$(MACRO_LEFS) --gds $$(CELL_GDS) --empty '$$(EMPTY_CELLS)' -o $$@ > $$($(1)_layout)/logs/6_final_gds.log 2>&1 || (tail -30 $$($(1)_layout)/logs/6_final_gds.log; exit 1)
 
-$$($(1)_layout)/reports/6_final.png.stamp: FORCE $$($(1)_layout)/6_final.def flow/picture.tcl
+$$($(1)_layout)/reports/6_final.png.stamp: FORCE $$($(1)_layout)/6_final.def flow/picture.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.def flow/picture.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.def flow/picture.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $$($(1)_layout)/reports/6_final.png : $$($(1)_layout)/reports/6_final.png.stamp
 	$$(call layout_step,$(1),6_final_picture,QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/picture.tcl,6_final)
@@ -140,9 +140,9 @@ $(BUILD)/$(1)/views/$(1).views.sdc : $(BUILD)/$(1)/views/$(1).views.sdc.stamp
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' constraints/$(1).func.sdc > $$@
 
-$(BUILD)/$(1)/views/$(1).lef.stamp: FORCE $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl
+$(BUILD)/$(1)/views/$(1).lef.stamp: FORCE $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/views/$(1).lef.stamp
 	$$(call layout_step,$(1),views_slow,$$(CORNER_LIBS) SDC=$(BUILD)/$(1)/views/$(1).views.sdc VIEW_CORNER=slow VIEWS_DIR=$(BUILD)/$(1)/views $$(PNR) flow/views.tcl,6_final)
@@ -158,9 +158,9 @@ endef
 
 # $(1) level, $(2) corner
 define corner_view_rule
-$(BUILD)/$(1)/views/$(1)_$(2).lib.stamp: FORCE $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl
+$(BUILD)/$(1)/views/$(1)_$(2).lib.stamp: FORCE $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/6_final.odb $(BUILD)/$(1)/views/$(1).views.sdc flow/views.tcl flow/common.tcl flow/$(1).tcl constraints/$(1).func.sdc
 
 $(BUILD)/$(1)/views/$(1)_$(2).lib : $(BUILD)/$(1)/views/$(1)_$(2).lib.stamp
 	$$(call layout_step,$(1),views_$(2),$$(CORNER_LIBS) SDC=$(BUILD)/$(1)/views/$(1).views.sdc VIEW_CORNER=$(2) VIEWS_DIR=$(BUILD)/$(1)/views $$(PNR) flow/views.tcl,6_final)

@@ -93,6 +93,32 @@ proc is_first_stage {inst} {
   return [string match *first_stage* [$inst getName]]
 }
 
+# A net that no port and no load uses any more goes, with the buffers, inverters and ties
+# that drove only it.
+proc remove_dangling_net {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      odb::dbNet_destroy $net
+      return
+    }
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+      return
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    set next "NULL"
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set next [[$inst findITerm A] getNet]
+    } elseif {![string match TIE* $master]} {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Keep a synchronizer's first stage off both ends of a chain, so that no port sees it directly.
 # Such flops follow the chain's first ordinary flop.
 proc move_ends_inward {flops} {
@@ -175,21 +201,12 @@ proc stitch_scan_chains {chain_clocks limit} {
         set previous [output_net $flop]
       }
 
-      # The scan output is tied low in the netlist: drop the tie and drive the port from the chain.
+      # The scan output is tied low in the netlist: drop the tie and its buffers, which would
+      # keep a net named like the port, and drive the port from the chain.
       set port [$block findBTerm "scan_out\[$index\]"]
       set tie_net [$port getNet]
       $port disconnect
-      if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-        foreach iterm [$tie_net getITerms] {
-          set inst [$iterm getInst]
-          if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-          }
-        }
-        if {[llength [$tie_net getITerms]] == 0} {
-          odb::dbNet_destroy $tie_net
-        }
-      }
+      remove_dangling_net $tie_net
       $port connect $previous
       dict set lengths $index [llength $chain]
     }
