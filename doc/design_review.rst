@@ -73,7 +73,8 @@ First review
      - serious
      - The strip is sized at 75% of the usable tracks, about 50 um, and the outline
        grows to about 440 x 235 um.
-     - Global route of the top with no overflow (not run yet)
+     - Strip wire count against its tracks (``make check-figures``); global route of
+       the top with no overflow (not run yet)
    * - R8
      - An IR split of 2% for the top and 1% for a partition left the top no margin.
      - minor
@@ -91,8 +92,8 @@ First review
        reset, because the gate was closed.
      - minor
      - Every clock-gate enable includes the core reset.
-     - ``core_reset`` (seeds read back as zero), four-state reset simulation (not
-       written yet)
+     - ``core_reset`` (all 128 seed rows read back as zero), ``make check-reset-x``
+       (four-state reset simulation)
 
 Second review
 -------------
