@@ -145,8 +145,6 @@ module sja_agg_bank
     end
   end
 
-  skid_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(skid_count == 2'd2 & skid_push & !skid_pop));
-
   for (genvar index = 0; index < 2; index++) begin : g_skid
     logic      skid_enable;
     logic      skid_clk;

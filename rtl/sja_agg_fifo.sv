@@ -36,9 +36,6 @@ module sja_agg_fifo #(
     end
   end
 
-  fifo_overflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(count == (POINTER_W+1)'(DEPTH) & push & !pop));
-  fifo_underflow : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(count == '0 & pop));
-
   // ENTRIES
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_enable;

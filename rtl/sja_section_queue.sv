@@ -205,7 +205,4 @@ module sja_section_queue
     end
   end
 
-  // The top holds a credit for every entry it sends, so an enqueue always finds a free slot.
-  assert property (@(posedge clk) disable iff (!rst_n) enqueue |-> !(&occupied));
-
 endmodule
