@@ -65,6 +65,17 @@ synthesized standard cells of the level.
      - 0 / 0
      - 28,444 / 10,335
      - not measured
+   * - `Whole sign-off, section <signoff_section_202a8c0.rst>`_
+     - 202a8c0
+     - section
+     - sign-off, 22 checks passed, 5 failed
+     - +277.2
+     - 0
+     - +5.2 at FF
+     - n/a
+     - 0
+     - 28,444
+     - 70.4% with macros
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all
