@@ -39,7 +39,7 @@ done
 
 # SECTION THROUGH GLOBAL PLACEMENT
 step place-sja_section make place-sja_section THREADS=8
-step constraints-sja_section scripts/constraint_matches.sh build/sja_section/layout/logs/2_floorplan.log \
+step constraints-sja_section tools/constraint_matches.sh build/sja_section/layout/logs/2_floorplan.log \
   build/sja_section/layout/logs/3_1_global.log build/sja_section/layout/logs/3_place.log \
   build/sja_section/layout/logs/3_place_timing.log
 step floorplan-sja_section make check-floorplan-sja_section
