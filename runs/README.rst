@@ -76,6 +76,17 @@ synthesized standard cells of the level.
      - 0
      - 28,444
      - 70.4% with macros
+   * - `Whole sign-off, aggregation <signoff_agg_82746f7.rst>`_
+     - 82746f7
+     - aggregation
+     - sign-off, 24 checks passed, 3 failed
+     - +64.1
+     - 0
+     - +5.1 at FF
+     - n/a
+     - 0
+     - 10,335
+     - 75.1% with macros
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all

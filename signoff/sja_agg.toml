@@ -59,3 +59,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# Bits [17:2] of every result record are zero by definition of the record.
+[[allow]]
+what = "constant_output"
+names = ["res_data[2]", "res_data[3]", "res_data[4]", "res_data[5]", "res_data[6]", "res_data[7]", "res_data[8]", "res_data[9]", "res_data[10]", "res_data[11]", "res_data[12]", "res_data[13]", "res_data[14]", "res_data[15]", "res_data[16]", "res_data[17]"]
+reason = "bits [17:2] of a result record are zero by the record format"
+
+# Survivor port p takes only group codes whose bits [1:0] equal p, so those bits are implied.
+[[allow]]
+what = "unread_input"
+names = ["sv_group[0]", "sv_group[1]", "sv_group[14]", "sv_group[15]", "sv_group[28]", "sv_group[29]", "sv_group[42]", "sv_group[43]"]
+reason = "the aggregation bank of a survivor port is its group code's bits [1:0], so the port does not read them"
