@@ -67,3 +67,7 @@ min = 6.0
 [[goal]]
 figure = "bench_survivor_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 114500
