@@ -57,14 +57,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 # In scan shift the functional ports keep their budgets and the scan ports take a quarter period.
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
+# The first row whose name matches a port binds it, so the named rows stand before the catch-all.
 [[timing.port]]
 name = "lane_*"
 modes = ["shift"]
@@ -86,6 +79,15 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Every other port in shift (the result stream, clocks and resets) takes the result stream's budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
