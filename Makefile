@@ -150,17 +150,31 @@ ci:
 
 # SIGN-OFF
 # Every level to GDS and its views, the top's bump feed points, the sign-off command at every
-# level in turn, then the project's own checks on the routed netlists, flat timing among them.
-# Each step runs even when an earlier one failed, and the target fails if any did.
-SIGNOFF_LAYOUTS := $(foreach level,$(LEVELS),gds-$(level) views-$(level))
+# level, then the project's own checks on the routed netlists, flat timing among them. The
+# partitions are laid out first; the top's layout then runs beside the partitions' sign-off,
+# and the project's checks beside the top's sign-off. One sign-off runs at a time. Each step
+# runs even when an earlier one failed, and the target fails if any did. Each level's figures
+# are written to runs/signoff.csv (SIGNOFF_FLAGS).
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= $(THREADS)
+PARTITION_LAYOUTS := $(foreach level,$(PARTITIONS),gds-$(level) views-$(level))
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
 
-signoff: $(SIGNOFF_LAYOUTS)
-	@$(MAKE) --no-print-directory bumps
-	@status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory $(PARTITION_LAYOUTS) || status=1; \
+	{ $(MAKE) --no-print-directory gds-sja_top views-sja_top && $(MAKE) --no-print-directory bumps; } \
+	  > $(SIGNOFF_LOGS)/top_layout.log 2>&1 & top_layout=$$!; \
+	for level in $(PARTITIONS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
+	    || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final || status=1; \
+	wait $$top_layout || { status=1; tail -n 30 $(SIGNOFF_LOGS)/top_layout.log; }; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) run signoff/sja_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sja_top \
+	  || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/checks.log; \
 	exit $$status
 
 clean:
