@@ -15,10 +15,10 @@ STA := sta -exit -no_init
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 # SYNTHESIS
-# $(call synthesize,LEVEL,SDC,BLACK BOXES,BOX VIEWS)
-synthesize = $(SYNTH) tools/synth.tcl level $(1) out $(BUILD)/$(1)/synth \
+# $(call synthesize,LEVEL,SDC,BLACK BOXES,BOX VIEWS[,OUTPUT FOLDER,RTL FILES])
+synthesize = $(SYNTH) tools/synth.tcl level $(1) out $(or $(5),$(BUILD)/$(1)/synth) \
   sdc $(2) sdc_dir $(SDC_HELPER_DIR) threads $(THREADS) slvt_limit $(SLVT_LIMIT) \
-  files "$(RTL_$(1))" cell_libs "$(SLOW_CELL_LIBS)" macro_libs "$(MACRO_LIBS)" lefs "$(SYNTH_LEFS)" \
+  files "$(or $(6),$(RTL_$(1)))" cell_libs "$(SLOW_CELL_LIBS)" macro_libs "$(MACRO_LIBS)" lefs "$(SYNTH_LEFS)" \
   wire_rc $(WIRE_RC) boxes "$(3)" box_libs "$(4)"
 
 # $(call port_list,LEVEL,JSON)
