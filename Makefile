@@ -118,6 +118,8 @@ $(foreach level,$(LEVELS),$(eval $(call early_target,$(level))))
 
 # LAYOUT
 -include flow/flow.mk
+include flow/eco.mk
+include flow/handoff.mk
 include checks/checks.mk
 
 # HELP
@@ -152,29 +154,34 @@ ci:
 # Every level to GDS and its views, the top's bump feed points, the sign-off command at every
 # level, then the project's own checks on the routed netlists, flat timing among them. The
 # partitions are laid out first; the top's layout then runs beside the partitions' sign-off,
-# and the project's checks beside the top's sign-off. One sign-off runs at a time. Each step
-# runs even when an earlier one failed, and the target fails if any did. Each level's figures
-# are written to runs/signoff.csv (SIGNOFF_FLAGS).
+# and the project's checks and the ECO's layout beside the top's sign-off. The ECO section and
+# the top after it are signed off next, beside the starvation check and flat timing with the
+# ECO section. One sign-off runs at a time. Each step runs even when an earlier one failed, and
+# the target fails if any did. Each level's figures are written to runs/signoff.csv
+# (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= $(THREADS)
 PARTITION_LAYOUTS := $(foreach level,$(PARTITIONS),gds-$(level) views-$(level))
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
+signoff_level = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory $(PARTITION_LAYOUTS) || status=1; \
 	{ $(MAKE) --no-print-directory gds-sja_top views-sja_top && $(MAKE) --no-print-directory bumps; } \
 	  > $(SIGNOFF_LOGS)/top_layout.log 2>&1 & top_layout=$$!; \
-	for level in $(PARTITIONS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level \
-	    || status=1; \
-	done; \
+	for level in $(PARTITIONS); do $(call signoff_level,$$level) || status=1; done; \
 	wait $$top_layout || { status=1; tail -n 30 $(SIGNOFF_LOGS)/top_layout.log; }; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=6_final > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
-	$(SIGNOFF) run signoff/sja_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sja_top \
-	  || status=1; \
+	$(MAKE) --no-print-directory eco > $(SIGNOFF_LOGS)/eco_layout.log 2>&1 & eco_layout=$$!; \
+	$(call signoff_level,sja_top) || status=1; \
 	wait $$checks || status=1; \
-	cat $(SIGNOFF_LOGS)/checks.log; \
+	wait $$eco_layout || { status=1; tail -n 30 $(SIGNOFF_LOGS)/eco_layout.log; }; \
+	{ $(MAKE) --no-print-directory eco-starvation; $(MAKE) --no-print-directory eco-flat-timing; } \
+	  > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 & eco_checks=$$!; \
+	for level in sja_section_eco sja_top_eco; do $(call signoff_level,$$level) || status=1; done; \
+	wait $$eco_checks || status=1; \
+	cat $(SIGNOFF_LOGS)/checks.log $(SIGNOFF_LOGS)/eco_checks.log; \
 	exit $$status
 
 clean:

@@ -8,10 +8,13 @@ set partition_order {u_section0 u_section1 u_section2 u_section3 u_agg}
 
 # MACROS
 set macro_masters {fakeregfile_32x46}
-set partition_views {
-  {build/sja_section/views/sja_section.lef build/sja_section/views/sja_section_%s.lib}
-  {build/sja_agg/views/sja_agg.lef build/sja_agg/views/sja_agg_%s.lib}
+set section_views build/sja_section/views
+if {[info exists ::env(SECTION_VIEWS)]} {
+  set section_views $::env(SECTION_VIEWS)                ;# the section after the ECO
 }
+set partition_views [list \
+  [list $section_views/sja_section.lef $section_views/sja_section_%s.lib] \
+  {build/sja_agg/views/sja_agg.lef build/sja_agg/views/sja_agg_%s.lib}]
 set floorplan_style top
 set ring_master fakeregfile_32x46
 set ring_offset 10.8                       ;# from the west edge, room for the lane port registers

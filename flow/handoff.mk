@@ -1,0 +1,25 @@
+# HAND-OFF
+# What chip integration takes: each level's GDS, LEF, Liberty of every corner, final netlist,
+# SPEF and the constraints of each mode, with the flat timing reports. The section is the one
+# after the ECO, and the top carries it. MANIFEST.txt names the commit and each file's source.
+HANDOFF := $(BUILD)/handoff
+handoff_views = $(foreach corner,$(VIEW_CORNERS),$(1):Liberty-$(corner):$(2)/$(1)_$(corner).lib) $(1):LEF:$(2)/$(1).lef
+handoff_modes = $(foreach mode,func shift,$(1):SDC-$(mode):constraints/$(1).$(mode).sdc)
+HANDOFF_ITEMS = \
+  sja_section:GDS:$(ECO_LAYOUT)/6_final.gds sja_section:netlist:$(ECO_LAYOUT)/6_final.v \
+  sja_section:SPEF:$(ECO_LAYOUT)/6_final.spef $(call handoff_views,sja_section,$(ECO_VIEWS)) \
+  sja_section:SDC-views:$(BUILD)/sja_section/views/sja_section.views.sdc $(call handoff_modes,sja_section) \
+  sja_agg:GDS:$(BUILD)/sja_agg/layout/6_final.gds sja_agg:netlist:$(BUILD)/sja_agg/layout/6_final.v \
+  sja_agg:SPEF:$(BUILD)/sja_agg/layout/6_final.spef $(call handoff_views,sja_agg,$(BUILD)/sja_agg/views) \
+  sja_agg:SDC-views:$(BUILD)/sja_agg/views/sja_agg.views.sdc $(call handoff_modes,sja_agg) \
+  sja_top:GDS:$(ECO_TOP)/6_final.gds sja_top:netlist:$(sja_top_layout)/6_final.v \
+  sja_top:SPEF:$(sja_top_layout)/6_final.spef $(call handoff_views,sja_top,$(ECO_TOP_VIEWS)) $(call handoff_modes,sja_top) \
+  $(foreach mode,func shift,$(foreach corner,slow fast,\
+    flat:flat-timing:$(BUILD)/checks/flat-timing/$(mode).$(corner).log \
+    flat:flat-timing-eco:$(BUILD)/checks/flat-timing-eco/$(mode).$(corner).log))
+
+handoff: eco-section eco-top $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/sja_top_$(corner).lib) \
+  gds-sja_agg views-sja_agg
+	@python3 flow/handoff.py --out $(HANDOFF) $(addprefix --item ,$(HANDOFF_ITEMS))
+
+.PHONY: handoff

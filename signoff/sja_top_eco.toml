@@ -1,0 +1,148 @@
+include = ["signoff/sja_top.limits.toml", "signoff/sja_top.bumps.toml"]
+design = "build/eco/designs/sja_top.json"
+name = "sja_top_eco"
+
+[files]
+synth = "build/sja_top/synth/sja_top.v"
+def = "build/sja_top/layout/6_final.def"
+gds = "build/eco/sja_top/6_final.gds"
+
+# The top after the section ECO: its own netlist, placement and wires are the signed-off ones,
+# and the four section places take the ECO section's views and GDS.
+[frozen]
+start = "build/sja_top/layout/6_final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the section ECO keeps the partition's outline, pins and timing within its budgets, so the top is not changed"
+
+[[macro]]
+name = "sja_section"
+lef = "build/eco/sja_section/views/sja_section.lef"
+gds = "build/eco/sja_section/layout/6_final.gds"
+lib = { slow = "build/eco/sja_section/views/sja_section_slow.lib", typical = "build/eco/sja_section/views/sja_section_typical.lib", fast = "build/eco/sja_section/views/sja_section_fast.lib" }
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "sja_agg"
+lef = "build/sja_agg/views/sja_agg.lef"
+gds = "build/sja_agg/layout/6_final.gds"
+lib = { slow = "build/sja_agg/views/sja_agg_slow.lib", typical = "build/sja_agg/views/sja_agg_typical.lib", fast = "build/sja_agg/views/sja_agg_fast.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sja_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sja_top.shift.sdc"]
+
+# The partitions' chains pass straight through the top, so their scan ports take a short budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Clocks and the asynchronous resets carry no delay, but their pins see the same driver.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# In scan shift the functional ports keep their budgets and the scan ports take a quarter period.
+# The first row whose name matches a port binds it, so the named rows stand before the catch-all.
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Every other port in shift (the result stream, clocks and resets) takes the result stream's budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# CLOCK CROSSINGS
+# The ring node (ring_clk) hands one register access at a time to the core (clk) by a
+# four-phase request and acknowledge, each through a two-stage synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_ring_node.crossing_request", "u_config.u_crossing_core.crossing_acknowledge"]
+reason = "request and acknowledge of the register-access handshake between the ring and the core"
+
+# The ring reads whether the core is out of reset, as a level through its own synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+reason = "the core's synchronized reset, read by the ring node as a running status"
+
+# The access is held in the ring node from the request until the acknowledge, and the core
+# takes it only once the synchronized request has arrived.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_ring_node.crossing_write", "u_config.u_ring_node.crossing_wdata", "u_config.u_ring_node.crossing_address"]
+reason = "access held under the request; captured by the core on the synchronized request"
+
+# The result is held in the core until the request falls, and the ring takes it only once the
+# synchronized acknowledge has arrived.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_crossing_core.crossing_result", "u_config.u_control.access_rdata"]
+reason = "result held under the acknowledge; captured by the ring node on the synchronized acknowledge"
+
+# Both resets assert at once and release through their own domain's synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asynchronous assertion, release through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset: asynchronous assertion, release through a two-stage synchronizer on ring_clk"
