@@ -238,6 +238,23 @@ so every request gives exactly one response. An uncontended request at the pins 
 cycle ``t`` gives its response at the pins in cycle ``t+7`` and its credit in cycle
 ``t+4``. ``CLEAR`` gives ``cfg_done`` after 256 writes per bank. Seed rows reset to zero.
 
+Lanes that hold entries for one bank are granted one at a time by that bank's
+arbiter, which takes the first requesting lane at or after its grant pointer (lane
+order wraps from 7 to 0). The pointer resets to lane 0.
+
+=====================  ==================================================================
+Arbiter                Pointer after a grant
+=====================  ==================================================================
+frozen RTL             moves to the next lane only when the lane at the pointer is
+                       granted, and otherwise stays
+after the arbiter ECO  the lane after the granted lane, whichever lane that is
+=====================  ==================================================================
+
+After the ECO a lane that keeps requesting a bank is granted within seven grants of
+that bank, which the credits at the top show. With the frozen rule an idle lane at the
+pointer leaves the bank in fixed priority from the pointer, and a requesting lane can
+wait without bound.
+
 Aggregation partition (``sja_agg``)
 -----------------------------------
 
@@ -293,6 +310,9 @@ Survivors of two groups for one slot          The one that arrives later evicts 
                                               their aggregates are lost unless flushed first.
 Ring access to a busy unit                    Returns ``busy`` and does nothing. The master retries.
 Seed write while not idle and drained         Refused.
+Lanes requesting one bank                     Granted in round-robin order from the arbiter's pointer
+                                              (see "Section partition"). After the arbiter ECO each
+                                              requesting lane is granted within seven grants.
 Responses of one lane                         Leave the sections in any order. Rows retire in order.
 Records of different aggregation banks        Merged round robin. Their order is free.
 ============================================  =====================================================

@@ -79,12 +79,22 @@ Matching inside a section works as follows:
 - Each lane has two dispatch ports, one into banks 0 to 3 and one into banks 4 to 7.
   Each port requests one bank of its half for which the lane holds an entry. Its
   round-robin request pointer moves past a granted bank.
-- Each bank's arbiter (``sja_bank_arbiter``) grants one requesting lane with a
-  round-robin grant pointer that advances only when the lane it points at is granted.
+- Each bank's arbiter (``sja_bank_arbiter``) grants the first requesting lane at or
+  after its grant pointer. In the frozen RTL the pointer advances only when the lane it
+  points at is granted. After the arbiter ECO it moves to the lane after whichever lane
+  is granted (see below).
 - The granted entry crosses the 8 x 8 crossbar into the bank request register.
 - A build reads the word, ORs in its bit and writes the word back in the cycle after
   the read data returns. The bank's arbiter grants nobody in the cycle after a build,
   so a following read of the same word sees the update without forwarding.
+
+The frozen pointer rule starves lanes. With the lane at the pointer idle, the pointer
+never moves, and the arbiter grants by fixed priority from there. In the testbench's
+``starvation`` run (lanes 1 to 7 on one bank of every section, lane 0 idle) lanes 5 to 7
+saw no credit in 1,175 credits on the frozen RTL.
+The late change moves the pointer past the granted lane in every bank's arbiter, so a
+requesting lane waits at most seven grants. The change is the ECO described under
+"RTL freeze".
 
 The credit loop of a lane queue is five cycles: an entry that leaves in cycle ``d``
 shows as a credit at the top in cycle ``d+1``, the top issues on it at once, and the
@@ -154,22 +164,55 @@ credit loop: a four-cycle loop gives 5.91 at depth 8 and a six-cycle loop 5.69.
 The 32-slot lane rings start to limit the rate from depth 10 on (6.06 with unlimited
 rings).
 
+With the arbiter ECO's pointer (``--pointer granted``, same seed and runs) the model
+gives:
+
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+``LANE_QUEUE_DEPTH``   4      5      6      7      8      9      10     11     12
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+keys per cycle         4.68   5.28   5.71   6.02   6.24   6.41   6.51   6.58   6.60
+=====================  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+At the chosen depth of 10 the sustained rate after the ECO is 6.51 keys per cycle
+(standard error 0.003), 0.47 above the frozen arbiter's. A pointer that passes the
+granted lane spreads the grants of a contended bank over all of its lanes, so fewer
+queues fill with entries for one bank and block the rows behind them. The depth stays
+at 10.
+
 Size
 ----
 
-Cell counts are standard cells after synthesis at the slow corner, without macros.
+Cell counts are standard cells after synthesis at the slow corner, without macros. The
+planned size is that of the closing run's synthesis at ``LANE_QUEUE_DEPTH`` 10
+(``make signoff`` at commit d235519); the unit is placed with it, neither padded nor cut.
 
-=================  ==========  ===============================  ===============
-Level              Estimate    First synthesis                  Depth 10
-=================  ==========  ===============================  ===============
-``sja_section``    22,000      22,770 (depth 8)                 28,444
-``sja_agg``        20,000      10,322                           10,322
-``sja_top``        14,000      32,870                           32,870
-=================  ==========  ===============================  ===============
+=================  ==========  ===================  ===========  ==========  ============
+Level              Estimate    First synthesis      Planned      Registers   Inverters
+                               (depth 8)            (depth 10)
+=================  ==========  ===================  ===========  ==========  ============
+``sja_section``    22,000      22,770               28,444       4,382       4,548
+``sja_agg``        20,000      10,322               10,335       4,092       2,740
+``sja_top``        11,000      32,870               25,034       6,716       5,238
+unit               119,000     134,272              149,145      28,336      26,170
+=================  ==========  ===================  ===========  ==========  ============
+
+The unit comes out at 149,145 cells, 25% above the estimate of about 119,000. The
+causes are these:
+
+- The lane queue depth is 10, not the planned 8, because 8 sustains only 5.81 keys per
+  cycle (see "Throughput and queue depth"). The two extra entries take a section from
+  25,366 cells at depth 8 to 28,444, about 12,300 cells over the four sections.
+- The kit's plain and scan flip-flops have only an inverted output, so synthesis adds
+  up to one inverter behind every register. The unit's 28,336 registers come with
+  26,170 inverters.
+- The top holds the lanes' key queues, scoreboards and retire logic, about 2,400
+  cells a lane, and the survivor steering, about 2,600 (trial synthesis record). The
+  estimate of 11,000 left the key queues out, and with them it was about 14,000.
+- The aggregation partition comes out at half its estimate, because its slot tables
+  are in macros and its logic is four narrow pipelines.
 
 The lane queues take about 11,000 cells of a section at depth 8 and the eight hashes
-about 7,300. The aggregation partition came out at half its estimate, because its slot
-tables are in macros and its logic is four narrow pipelines.
+about 7,300. The top's first synthesis (32,870) came before its RTL was reworked.
 
 Floorplan
 ---------

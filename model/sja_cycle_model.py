@@ -45,8 +45,9 @@ def round_robin_table(width):
 
 
 class Unit:
-    def __init__(self, depth, ports, replicas, seed):
+    def __init__(self, depth, ports, replicas, seed, pointer="own"):
         self.depth = depth
+        self.pointer = pointer
         self.ports = ports
         self.replicas = replicas
         self.rng = np.random.default_rng(seed)
@@ -111,8 +112,11 @@ class Unit:
         by_bank = requested_bank.transpose(0, 1, 3, 2)[:, :, self.port_of_bank, :]
         lane_masks = pack_bits(by_bank == np.arange(BANKS)[:, None])
         granted_lane = self.bank_table[self.grant_pointer * (1 << LANES) + lane_masks]
-        self.grant_pointer = np.where(granted_lane == self.grant_pointer,
-                                      (self.grant_pointer + 1) & 7, self.grant_pointer)
+        if self.pointer == "own":
+            advance = granted_lane == self.grant_pointer
+        else:
+            advance = granted_lane >= 0
+        self.grant_pointer = np.where(advance, (granted_lane + 1) & 7, self.grant_pointer)
         lane_of_port = np.take_along_axis(
             granted_lane.reshape(replicas * SECTIONS, BANKS),
             np.maximum(requested_bank, 0).reshape(replicas * SECTIONS, LANES * self.ports),
@@ -183,8 +187,8 @@ class Unit:
                 raise RuntimeError("cycle %d: %s" % (self.cycle, message))
 
 
-def run(depth, ports, replicas, warmup, cycles, seed):
-    unit = Unit(depth, ports, replicas, seed)
+def run(depth, ports, replicas, warmup, cycles, seed, pointer="own"):
+    unit = Unit(depth, ports, replicas, seed, pointer)
     for _ in range(warmup):
         unit.step()
     rows = np.zeros(replicas, dtype=np.int64)
@@ -204,27 +208,31 @@ def main():
     parser.add_argument("--warmup", type=int, default=200)
     parser.add_argument("--cycles", type=int, default=1000)
     parser.add_argument("--seed", type=int, default=1)
+    # own: the grant pointer advances only when its own lane is granted (the frozen arbiter);
+    # granted: it moves past whichever lane is granted (the arbiter after the ECO)
+    parser.add_argument("--pointer", choices=("own", "granted"), default="own")
     arguments = parser.parse_args()
 
     low, _, high = arguments.depths.partition("-")
     depths = range(int(low), int(high or low) + 1)
     if not depths or depths[0] < 1 or depths[-1] >= FIFO_SLOTS:
         parser.error("depths must lie within 1 to %d" % (FIFO_SLOTS - 1))
-    print("Cycle model of the lane queues, %d runs of %d cycles after %d warm-up cycles, seed %d"
-          % (arguments.replicas, arguments.cycles, arguments.warmup, arguments.seed))
+    print("Cycle model of the lane queues, %d runs of %d cycles after %d warm-up cycles, seed %d, "
+          "grant pointer %s" % (arguments.replicas, arguments.cycles, arguments.warmup, arguments.seed,
+                                arguments.pointer))
     print()
     print("================  ==============  ==============")
     print("LANE_QUEUE_DEPTH  keys per cycle  standard error")
     print("================  ==============  ==============")
     for depth in depths:
         rate, error = run(depth, 2, arguments.replicas, arguments.warmup, arguments.cycles,
-                          arguments.seed + depth)
+                          arguments.seed + depth, arguments.pointer)
         print("%16d  %14.2f  %14.3f" % (depth, rate, error))
         sys.stdout.flush()
     print("================  ==============  ==============")
     print()
     rate, error = run(8, 1, arguments.replicas, arguments.warmup, arguments.cycles,
-                      arguments.seed + 100)
+                      arguments.seed + 100, arguments.pointer)
     print("One dispatch port per lane, LANE_QUEUE_DEPTH 8: %.2f keys per cycle "
           "(standard error %.3f)" % (rate, error))
 
