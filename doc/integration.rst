@@ -1,0 +1,360 @@
+Putney-SJA integration notes
+============================
+
+Putney-SJA is delivered as one hard block, ``sja_top``, with one supply pair (``VDD`` and
+``VSS``), a core clock ``clk`` at 1.0 GHz and a register ring clock ``ring_clk`` at
+100 MHz. Inside it stand four placements of the section partition (``u_section0`` to
+``u_section3``, master ``sja_section``) and one of the aggregation partition (``u_agg``,
+master ``sja_agg``). The chip connects only to the top's pins. The partitions are described
+here in short form, because their views are part of the hand-off set and the top was closed
+against their budgets and clock latencies.
+
+These notes describe the top of commit 8266ecd on the partitions of commit 7baae2e. Both
+partitions are signed off, and the top is not (see Open items). Pin positions are taken from
+the abstracts (``sja_top.lef``, ``sja_section.lef``, ``sja_agg.lef``), and outlines from the
+floorplan reports that ``flow/floorplan_top.tcl`` and ``flow/floorplan_partition.tcl`` write.
+
+Outline
+-------
+
+The core is inset 1.08 um from the die edge on every side. The partitions stand in one row
+on a 50 um bus strip along the south edge (core y = 1.08 to 51.08 um), east of a 45 um west
+column (x = 1.08 to 46.08 um) that holds the lane logic and the eight lane rings. Every
+partition is placed unrotated (``R0``), with channels of 11.86 to 11.91 um between them.
+
+==============  ===============  =================  =================  ==========================
+Instance        Master           Die (um)           Core (um)          Lower left in the top (um)
+==============  ===============  =================  =================  ==========================
+top             ``sja_top``      483.678 x 235.710  481.518 x 233.550  0, 0
+``u_section0``  ``sja_section``  82.026 x 181.170   79.866 x 179.010   57.984, 51.080
+``u_section1``  ``sja_section``  82.026 x 181.170   79.866 x 179.010   151.872, 51.080
+``u_section2``  ``sja_section``  82.026 x 181.170   79.866 x 179.010   245.808, 51.080
+``u_section3``  ``sja_section``  82.026 x 181.170   79.866 x 179.010   339.696, 51.080
+``u_agg``       ``sja_agg``      37.098 x 179.820   34.938 x 177.660   433.584, 51.080
+==============  ===============  =================  =================  ==========================
+
+The macros are placed as below (routed layouts, sizes from the platform's macro LEF):
+
+======================  =============  =============  =========================================================
+Macro                   Level          Size (um)      Placement in the level (um)
+======================  =============  =============  =========================================================
+``fakeregfile_32x46``   top, 8 lane    6.08 x 16.80   x = 11.880, mirrored (``FN``) so that the pins face east,
+                        rings                         lane 0 at y = 214.800, each next lane 22.944 lower
+``fakeram_256x64``      each section,  16.72 x 42.00  banks 0 to 3 at x = 1.080 (``FN``), banks 4 to 7 at
+                        8 banks                       x = 64.208 (``N``), in rows at y = 11.808, 53.904,
+                                                      96.000 and 138.096
+``fakeregfile_128x64``  ``u_agg``, 8   8.36 x 33.60   bank b has its state table at x = 1.080 (``FN``) and its
+                        regfiles                      sum table at x = 27.640 (``N``), at y = 11.952 + 44.4 b
+======================  =============  =============  =========================================================
+
+The top's abstract obstructs M1 to M9 over the whole die, so the chip routes nothing across
+the unit. The partitions' abstracts obstruct M1 to M6, and the top routes over them on M7
+alone, north to south.
+
+Top pins
+--------
+
+Every signal pin is on the die edge. Positions are pin centres along the edge, taken from
+``sja_top.lef``. That abstract was written from the layout of 732b19c. We compared the
+signal pins of the 8266ecd layout with it, and all 943 are at the same place and on the same
+layer.
+
+=============  =============================================  ====  =====  ======  ================================================
+Group          Ports                                          Pins  Edge   Layers  Position (um)
+=============  =============================================  ====  =====  ======  ================================================
+Lanes          ``lane_valid[7:0]``, ``lane_key[255:0]``,      640   west   M4, M6  y = 51.08 to 231.57, lane l in its own 22.944 um
+               ``lane_payload[367:0]``, ``lane_credit[7:0]``                       window beside its ring, lane 0 at the north
+Result stream  ``res_valid``, ``res_data[127:0]``,            130   east   M4, M6  y = 43.92 to 50.99, level with the strip
+               ``res_ready``
+Ring           ``ring_in_valid``, ``ring_in_data[31:0]``,     66    south  M5      x = 221.29 to 232.81
+               ``ring_out_valid``, ``ring_out_data[31:0]``
+Clocks         ``clk``                                        1     south  M5      x = 241.836
+Clocks         ``ring_clk``                                   1     south  M5      x = 225.420
+Resets         ``rst_n``                                      1     south  M5      x = 202.188
+Resets         ``ring_rst_n``                                 1     south  M5      x = 221.868
+Scan           ``scan_in[10:0]``, ``scan_out[10:0]``          22    south  M5      x = 2.60 to 44.56, under the west column
+Scan           ``scan_in[42:11]``, ``scan_out[42:11]``        64    south  M5      under the section whose chains they are
+Scan           ``scan_in[50:43]``, ``scan_out[50:43]``        16    south  M5      x = 435.76 to 468.49, under ``u_agg``
+Test           ``scan_en``                                    1     south  M5      x = 67.308
+=============  =============================================  ====  =====  ======  ================================================
+
+Pins on one layer are at least 0.096 um apart on M4 and M5 and 0.128 um apart on M6. Pin
+shapes are 0.084 x 0.024 um on M4, 0.069 x 0.032 um on M6 and 0.024 x 0.084 um on M5, except
+``clk`` and the scan pins of chains 0 to 10, which are 0.024 x 0.240 um. A chain's
+``scan_in`` and ``scan_out`` pins are 1.0 um apart under the west column, 5.0 um under a
+section and 2.1 um under ``u_agg``.
+
+Partition pins
+--------------
+
+===============  ===========  =====  =====  =========================  ============
+Partition        Signal pins  Edge   Layer  Position (um, own origin)  ``clk`` (um)
+===============  ===========  =====  =====  =========================  ============
+``sja_section``  502          south  M5     x = 3.56 to 78.44          x = 41.004
+``sja_agg``      349          south  M5     x = 0.78 to 36.11          x = 18.540
+===============  ===========  =====  =====  =========================  ============
+
+Every partition pin is on the south edge, facing the strip at y = 51.08 um in the top, with
+pins at least 0.096 um apart. The supply pins are on M6 (see Supply).
+
+Supply
+------
+
+Every level has the nets ``VDD`` and ``VSS`` in one voltage domain. The Liberty views are at
+0.63 V and 100 C (slow), 0.70 V and 25 C (typical) and 0.77 V and 0 C (fast). The grids are
+built by ``flow/power_partition.tcl`` and ``flow/power_top.tcl``.
+
+===============  =========  =====================================================  ======================================================
+Level            Pin layer  Supply pins                                            Grid below the pins
+===============  =========  =====================================================  ======================================================
+``sja_top``      M9         north-south straps over the core height, 1.6 um wide,  M1 and M2 rails, M5 and M6 every 5.4 um, M7 every
+                            each rail every 6.4 um (75 per rail at 8266ecd)        10.8 um (double width over each ring), M8 every 6.4 um
+``sja_section``  M6         east-west straps across the core, 0.288 um wide,       M1 and M2 rails, M5 every 5.4 um
+                            each rail every 5.4 um (33 ``VDD``, 34 ``VSS``)
+``sja_agg``      M6         as the section (33 ``VDD``, 33 ``VSS``)                M1 and M2 rails, M5 every 2.7 um
+===============  =========  =====================================================  ======================================================
+
+The top meets each partition's M6 pins with M7 straps every 10.8 um over the partition. Note
+that ``sja_top.lef`` of the 732b19c layout still shows the earlier M9 straps, 48 per rail
+every 10 um. The top's views and GDS in the hand-off set must come from the 8266ecd layout or
+a later one.
+
+The top is fed on its M9 straps from the chip's bump array directly above it. The IR
+analysis models the array as ``flow/bump_sources.py`` writes it into the top's sign-off
+configuration:
+
+- Each rail has a bump every 40 um in both directions, with a 16 um pad.
+- The array is anchored with a ``VDD`` bump centred on the westmost ``VDD`` M9 strap,
+  because the lane logic in the west column draws the most current. The ``VSS`` bumps sit
+  half a pitch (20 um) east and north of the ``VDD`` bumps.
+- A bump feeds every M9 strap of its rail that its pad covers, at points 2 um apart along
+  the strap under the pad.
+
+If the chip's bump array lies differently over the unit, the feed points must be written
+again from the top's routed DEF (``make bumps``) and the IR analysis run again.
+
+The static drop is split between the levels, because their drops add. The shares are the
+locked limits of each level's sign-off, 3% per rail in all.
+
+===============  =====  =====================  ===================================================
+Level            Share  Measured, VDD / VSS    Run
+===============  =====  =====================  ===================================================
+``sja_top``      2.5%   1.69% / 1.98%          power and IR checks alone on the layout of 8266ecd,
+                                               in the record Whole sign-off of the top at 732b19c
+``sja_top``      2.5%   3.13% / 2.56%, failed  whole sign-off of the top at 732b19c
+``sja_section``  0.5%   0.41%                  Sign-off of both partitions, layouts of 7baae2e
+``sja_agg``      0.5%   0.41%                  Sign-off of both partitions, layouts of 7baae2e
+===============  =====  =====================  ===================================================
+
+Clocks and resets
+-----------------
+
+``clk`` clocks every register of the unit except the ring node, which runs on ``ring_clk``.
+The top's tree is rooted at the ``clk`` pin in the middle of the south edge and is built
+from ``BUFx12f_ASAP7_75t_L``. Each lane ring's clock pin has a buffer of its own beside the
+nearest leaf buffer of the register tree. Each partition's clock pin is fed by a chain of
+clock buffers of its own, one every 60 um from a tree net near the root, chosen so that the
+partition's registers run close to the top's mean register arrival. In the top's layout of
+732b19c they ran +33.3, -20.9, +25.9 and +11.2 ps from that mean in ``u_section0`` to
+``u_section3`` and +108.9 ps in ``u_agg`` (record Top layout to GDS, section Partition
+clocks). The top's clock skew was 34.7 ps in its whole sign-off at 732b19c.
+
+The insertion delays as the timing views give them (``min_clock_tree_path`` and
+``max_clock_tree_path`` at zero input slew, ps) are:
+
+===============  ============  ===============  =============  =============
+View             Clock         Slow, min / max  Typical        Fast
+===============  ============  ===============  =============  =============
+``sja_section``  ``clk``       130.9 / 158.9    96.8 / 122.4   77.7 / 102.3
+``sja_agg``      ``clk``       171.6 / 230.5    127.9 / 179.9  103.6 / 152.4
+``sja_top``      ``clk``       203.9 / 364.4    152.8 / 283.7  124.2 / 238.9
+``sja_top``      ``ring_clk``  74.6 / 85.6      54.1 / 63.8    42.9 / 52.2
+===============  ============  ===============  =============  =============
+
+The partition rows are from ``sja_section_*.lib`` and ``sja_agg_*.lib`` of the 7baae2e
+layouts, and the top's clock tree takes the mean of the slow pair (144.9 ps and 201.0 ps) as
+each partition's insertion. The top rows are from ``sja_top_*.lib`` of the 732b19c layout.
+The 8266ecd layout has no views yet, so its insertion delays are not yet measured.
+
+``rst_n`` and ``ring_rst_n`` are asserted low asynchronously and released through their own
+two-stage synchronizers in the top (``sja_reset_sync``, instance ``u_core_reset_sync`` on
+``clk`` and ``u_ring_reset_sync`` on ``ring_clk``), two clock edges after the pin rises. The
+release needs the clock running. The core reset is registered once more in the top, then
+once for each partition, and again at each partition's ``rst_n`` pin, where core registers
+use it as a synchronous reset. The constraints bound the path from each reset pin to one
+period (1,000 ps in func, 10,000 ps in shift) without clock latency and with no hold check.
+
+Register ring
+-------------
+
+The units of a chip form one daisy-chained ring on ``ring_clk``. A unit's ``ring_out_valid``
+and ``ring_out_data`` drive the next unit's ``ring_in_valid`` and ``ring_in_data``, and each
+unit passes every word on one ring cycle later. Frames and registers are given in the
+interface note, section Register ring.
+
+Only the ring node runs on ``ring_clk``. A register access crosses into ``clk`` by a
+four-phase request and acknowledge with held data, and only the request and the acknowledge
+pass through two-stage synchronizers (``sja_sync``). The ring node also reads the
+synchronized core reset through a synchronizer of its own. In the top's constraints every
+path between ``clk`` and ``ring_clk`` is bounded to 1,000 ps (10,000 ps in shift) without
+clock latency and with no hold check. The chip needs no phase relation between the clocks.
+
+Scan
+----
+
+Scan is full, with 51 chains at the top's ports. A chain never mixes ``clk`` and ``ring_clk``
+and holds at most 800 flops. Clock gates take ``scan_en`` as their test enable.
+
+========  =================================  ============  =======================================
+Chains    Owner                              Clock         Ports
+========  =================================  ============  =======================================
+0 to 9    top                                ``clk``       ``scan_in[9:0]``, ``scan_out[9:0]``
+10        top, the ring node                 ``ring_clk``  ``scan_in[10]``, ``scan_out[10]``
+11 to 42  ``u_section0`` to ``u_section3``,  ``clk``       ``scan_in[42:11]``, ``scan_out[42:11]``
+          eight each in that order
+43 to 50  ``u_agg``                          ``clk``       ``scan_in[50:43]``, ``scan_out[50:43]``
+========  =================================  ============  =======================================
+
+The partitions' chains pass through the top without a register. Every level's constraints
+hold ``scan_en`` at 0 in func and at 1 in shift (``set_case_analysis``), and in shift both
+clocks run at 100 MHz. The scan shift check shifts all 51 chains of the routed top (record
+Top layout to GDS, section Scan order at the top) and the eight of each partition (the
+README, section Status).
+
+``scan_en`` must be set before the shift and held through it. With ``scan_en`` held at 1,
+the kit's clock gate has only a falling-edge arc to its gated clock, so a timer leaves every
+gated register untimed. The flat run therefore left the test enable free in shift, timed for
+setup within one core period and without a hold check (record Flat timing across both
+levels, section Findings). Timing of the shift at the chip should do the same.
+
+Lane credits at reset
+---------------------
+
+The lane protocol is given in the interface note, section Lanes and credits. Around a core
+reset it behaves as follows:
+
+- While the core is in reset, ``lane_credit`` stays low on every lane, and so does
+  ``res_valid``.
+- After release the mode is ``IDLE``, and no credit is sent until the ring master writes
+  ``BUILD`` or ``PROBE`` to ``MODE``. Credits then flow on a lane while a key-queue entry
+  (8 per lane) and a ring slot (32 per lane) are free for every credit outstanding.
+- The sender holds no credits after a core reset, and its count for each lane must be
+  cleared together with the unit's core reset. The count goes up by one in every cycle in
+  which ``lane_credit[l]`` is high and down by one for every row sent, and never exceeds
+  eight.
+- A credit can be used at the earliest in the cycle after its pulse. A row sent on a valid
+  credit is never refused, whatever the mode.
+
+Timing budgets
+--------------
+
+Every budget counts from the mean clock arrival at the level's own registers, and every
+minimum delay is 0. Every level uses a setup uncertainty of 30 ps and a hold uncertainty of
+10 ps, a derate of 0.95 early and 1.05 late, and a 10 fF load on every output. Sign-off
+drives the inputs with ``BUFx4_ASAP7_75t_L``. The SDC that the views are built from leaves
+that driver out, because the top's own cells replace it.
+
+The top's budgets are taken from ``constraints/sja_top.func.sdc`` and
+``constraints/sja_top.shift.sdc``:
+
+=======================================================  ====  ============  ================  =================
+Ports                                                    Dir   Clock         Func (ps, share)  Shift (ps, share)
+=======================================================  ====  ============  ================  =================
+``lane_valid``, ``lane_key``, ``lane_payload``           in    ``clk``       650, 65%          650, 6.5%
+``lane_credit``                                          out   ``clk``       650, 65%          650, 6.5%
+``res_ready``                                            in    ``clk``       450, 45%          450, 4.5%
+``res_valid``, ``res_data``                              out   ``clk``       450, 45%          450, 4.5%
+``ring_in_valid``, ``ring_in_data``                      in    ``ring_clk``  4,000, 40%        4,000, 40%
+``ring_out_valid``, ``ring_out_data``                    out   ``ring_clk``  4,000, 40%        4,000, 40%
+``scan_in``, ``scan_out`` of chains 0 to 9 and 11 to 50  both  ``clk``       250, 25%          2,500, 25%
+``scan_in[10]``, ``scan_out[10]``                        both  ``ring_clk``  250, 2.5%         2,500, 25%
+``rst_n``, ``ring_rst_n``                                in    none          max delay 1,000   max delay 10,000
+=======================================================  ====  ============  ================  =================
+
+The partitions' budgets are taken from ``constraints/sja_section.func.sdc`` and
+``constraints/sja_agg.func.sdc``, the SDC that ``flow/views.tcl`` builds the views from,
+through copies (``sja_section.views.sdc``, ``sja_agg.views.sdc``) that differ only by the
+missing driver. The shift figures are from the matching ``.shift.sdc`` files. No SDC sets a
+clock latency. The clock is propagated, and the latency is the partition's own insertion as
+its slow view gives it.
+
+``sja_section``, the same for every placement:
+
+=============  ===================================================  ===  =====================  =====================
+Group          Ports                                                Dir  Func (ps, share)       Shift (ps, share)
+=============  ===================================================  ===  =====================  =====================
+Requests       ``req_valid``, ``req_key``, ``req_tag``, ``req_op``  in   500, 50%               5,000, 50%
+Credits        ``req_credit``                                       out  500, 50%               5,000, 50%
+Responses      ``rsp_valid``, ``rsp_tag``, ``rsp_hit``              out  500, 50%               5,000, 50%
+Configuration  ``rst_n``, ``cfg_valid``, ``cfg_op``, ``cfg_row``,   in   500, 50%               5,000, 50%
+               ``cfg_wdata``
+Configuration  ``cfg_rdata``, ``cfg_done``                          out  500, 50%               5,000, 50%
+Scan           ``scan_en``, ``scan_in``                             in   500, 50%               5,000, 50%
+Scan           ``scan_out``                                         out  500, 50%               5,000, 50%
+Clock latency  ``clk``                                              in   130.9 to 158.9 (slow)  130.9 to 158.9 (slow)
+=============  ===================================================  ===  =====================  =====================
+
+``sja_agg``:
+
+=============  ======================================================  ===  =====================  =====================
+Group          Ports                                                   Dir  Func (ps, share)       Shift (ps, share)
+=============  ======================================================  ===  =====================  =====================
+Survivors      ``sv_valid``, ``sv_flush``, ``sv_group``, ``sv_value``  in   500, 50%               5,000, 50%
+Survivors      ``sv_ready``                                            out  500, 50%               5,000, 50%
+Result stream  ``res_ready``                                           in   650, 65%               5,000, 50%
+Result stream  ``res_valid``, ``res_data``                             out  650, 65%               5,000, 50%
+Configuration  ``rst_n``, ``cfg_valid``, ``cfg_op``                    in   500, 50%               5,000, 50%
+Configuration  ``cfg_done``                                            out  500, 50%               5,000, 50%
+Scan           ``scan_en``, ``scan_in``                                in   500, 50%               5,000, 50%
+Scan           ``scan_out``                                            out  500, 50%               5,000, 50%
+Clock latency  ``clk``                                                 in   171.6 to 230.5 (slow)  171.6 to 230.5 (slow)
+=============  ======================================================  ===  =====================  =====================
+
+The result stream runs from the aggregation partition's output registers to the top's east
+pins with no register between, so the partition keeps 350 ps, and the top's 450 ps port
+budget and the strip wire take the other 650 ps.
+
+Hand-off set
+------------
+
+``make handoff`` builds the hand-off set into one folder. For each of ``sja_section``,
+``sja_agg`` and ``sja_top`` it holds the GDS, the LEF abstract, the Liberty views at the slow,
+typical and fast corners, the final netlist, the SPEF and the SDC of each mode (func and
+shift), with a manifest that names the commit. The target is still being written, and no
+hand-off set has been built yet.
+
+What rests on estimates
+-----------------------
+
+- **Macro timing.** The SRAM and register-file views (``fakeram_256x64``,
+  ``fakeregfile_128x64`` and ``fakeregfile_32x46``) are typical only (0.7 V, 25 C), and the
+  same view is read at the slow, typical and fast corners. To cover that, the func and shift
+  SDC of each level doubles the derate on its own macros to 0.90 early and 1.10 late. The
+  sign-off configurations set no derate of their own and take these from the SDC. Slacks
+  through the macros are estimates at every corner.
+- **Macro power.** A macro's power is its Liberty power plus the figure that the
+  specification gives in section Power and the sign-off limits set per macro: 3 mW for a
+  ``fakeram_256x64``, 2 mW for a ``fakeregfile_128x64`` and 1 mW for a
+  ``fakeregfile_32x46``, 120 mW in all. Each lane ring then draws 6.5 mW (Whole sign-off of
+  the top at 732b19c, section IR drop). Macros take 46.6 mW of a section's 54.1 mW and
+  60.1 mW of the aggregation partition's 61.7 mW (sign-off reports of the partitions at
+  7baae2e). The unit's 341.4 mW at the workload (whole sign-off of the top at 732b19c) and
+  every IR figure above rest on these placeholders.
+- **Flat timing.** The flat run (+15.1 ps setup at slow, +7.2 ps hold at fast) was on the
+  top of 732b19c, not 8266ecd. It did not check slew, capacitance, fanout or pulse width,
+  and it left out 40.6 fF of coupling capacitance on the partitions' port nodes (record Flat
+  timing across both levels). No noise analysis has been run.
+- **Physical checks.** In the partitions' sign-off, LVS traced the GDS's metal and vias to
+  the cells' pins, because the kit has no LVS deck, and the DRC deck ran on 36 of the die's
+  windows, with markers of rules that stock blocks break too left unjudged (Sign-off of both
+  partitions).
+
+Open items
+----------
+
+- The top's whole sign-off at 8266ecd is owed. On that layout, whose layout flow gave setup
+  +16.2 ps at slow and hold +7.3 ps at fast, lvs, placement, grid, electrical and slack
+  passed again, and routing and clocks had not finished (Whole sign-off of the top at
+  732b19c).
+- The late change to the section arbiter (the ECO) is not done. The ``sja_section`` layout,
+  and with it all four placements, will change once more.
