@@ -83,9 +83,9 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.gds.stamp
 	  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS) --gds $(CELL_GDS) --empty '$(EMPTY_CELLS)' -o $@ \
 	  > $(ECO_LAYOUT)/logs/6_final_gds.log 2>&1 || (tail -30 $(ECO_LAYOUT)/logs/6_final_gds.log; exit 1)
 
-$(eval $(call eco_stamp,$(ECO_LAYOUT)/reports/6_final.png,$(ECO_LAYOUT)/6_final.def flow/picture.tcl))
+$(eval $(call eco_stamp,$(ECO_LAYOUT)/reports/6_final.png,$(ECO_LAYOUT)/6_final.def flow/picture.tcl,eco_*))
 $(ECO_LAYOUT)/reports/6_final.png: $(ECO_LAYOUT)/reports/6_final.png.stamp
-	$(call eco_step,6_final_picture,$(FROZEN_SECTION)/6_final.v,STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
+	$(call eco_step,6_final_picture,$(FROZEN_SECTION)/6_final.v,STAGE=6_final PICTURE_HIGHLIGHT='eco_*' QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl)
 
 # VIEWS OF THE ECO SECTION
 # Each corner in a session of its own, from the same constraints as the frozen views.

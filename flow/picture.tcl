@@ -11,5 +11,10 @@ gui::show [list apply {{image} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -resolution 0.15 $image
 }} $image] false
