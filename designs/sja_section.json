@@ -67,7 +67,8 @@
       "+test=ring_reset",
       "+test=hot_group",
       "+test=clear",
-      "+test=aliasing"
+      "+test=aliasing",
+      "+test=contention"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_section0"

@@ -78,7 +78,8 @@
       "+test=ring_reset",
       "+test=hot_group",
       "+test=clear",
-      "+test=aliasing"
+      "+test=aliasing",
+      "+test=contention"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,10 +72,12 @@ top        108        not caught: a row held in ``IDLE`` issuing during the mode
                       takes the same operation, and only the change's own end moves
 section    2, 92      caught by the arbitration order in ``core_reset``
 section    100        caught by ``aliasing``
-section    23         not caught, cause not found: the pointer's reset looks forced, yet
-                      every bank served in the specified order with the mutant on
-section    18, 91     not attempted: the dispatch port's choice of bank shows at the pins
-                      only as timing under contention
+section    23         caught by ``contention`` (below). The bursts in ``core_reset`` ask
+                      once per lane, and a pointer held at lane 0 serves them in the same
+                      order
+section    18         caught by the phases of ``contention`` with a second bank (below)
+section    91         not caught: a waiting port asks for the lowest bank it holds, which
+                      moves credits by a cycle or two that no bound can tell (below)
 agg        90         caught by the back-pressure phase of ``hot_group``
 agg        13         not caught: a stalled drain goes back over slots already empty,
                       which only lengthens the flush
@@ -86,3 +88,70 @@ agg        97         not caught: the extra ``cfg_done`` needs a bank busy at th
 =========  =========  ===================================================================
 
 The section and aggregation levels were not run through the sign-off mutants check again.
+
+Arbitration in the section
+--------------------------
+
+The testbench gained an eleventh run, ``contention``. All eight lanes send probes of one
+bank of every section, each bank in turn. In the order of the credit pulses every lane
+must get a credit within eight consecutive grants. With every lane requesting, a grant
+pointer that advances only when its own lane is granted steps on at every grant, so each
+lane waits exactly seven. Two more phases hold bank 4 and bank 2 and send one row in eight
+to bank 6 and bank 0. The dispatch port must take such a row at the latest after the
+lane's next grant in the held bank, and every lane must then get a credit within 24
+grants.
+
+Section survivors 23, 18 and 91 were repeated against this testbench on the sign-off
+command's instrumented netlist of the section. It carries the mutant in all four
+sections, as the check does, and every register started at ones, as in the check. Each
+change was also made in a scratch copy of the RTL, where it reaches every bank or every
+lane queue. The figures are the longest run without a grant of any lane in each phase, in
+grants:
+
+=======================  =========  ===============  ===============  =========
+Phase                    No mutant  23               18               91
+=======================  =========  ===============  ===============  =========
+each bank alone          7          265 (bank 6)     7                7
+bank 4, rows for bank 6  10         10               118 (lane 1)     10
+bank 2, rows for bank 0  10         10               10               10
+=======================  =========  ===============  ===============  =========
+
+Without a mutant the run passed with seeds 1 to 5 on the RTL and on the netlist. The
+scratch copies gave the same verdicts: the arbiter held at lane 0 failed in every phase, the
+queue that stays on its bank failed in both phases with a second bank (longest runs 26 to
+113), and the queue whose pointer never moves passed.
+
+Survivor 23 holds the grant pointer of bank 6 at lane 0, so the bank serves in a fixed
+order from lane 0. The bursts in ``core_reset`` start from reset with each lane requesting
+once, and the fixed order is then the round-robin order, which is why it survived. Here
+lane 0 takes every grant until its rows run out, then lane 1, and lanes 5 to 7 wait::
+
+    ERROR at 8153.0 ns: all lanes on bank 6: lane 0 had no credit in the 8 grants up to cycle 7865
+    all lanes on bank 6: 265 grants; longest run without a grant per lane 0-7: 265 179 93 172 258 265 265 265
+
+Survivor 18 turns the pointer step of lane 1's upper port from one to zero, so after a
+grant the port stays on the same bank while it holds entries there. Lane 1's row for bank
+6 then waits behind every later bank 4 row, the lane's 32 ring slots fill behind it and its
+credits stop::
+
+    ERROR at 10053.0 ns: all lanes on bank 4, one row in eight on bank 6: lane 1 had no credit in the 24 grants up to cycle 9817
+    all lanes on bank 4, one row in eight on bank 6: 343 grants; longest run without a grant per lane 0-7: 33 118 10 15 30 31 32 33
+
+Survivor 91 turns off the update of the request pointer of lane 7's lower port, so the
+pointer stays at bank 0 from reset on. The port's choice straight after a grant starts
+from the served bank and does not change. Only in a cycle without a grant does the port
+ask for the lowest bank it holds instead of the first bank after the one it last served.
+Every entry is still served, rows of one bank leave in order and rows of one lane retire in
+order. At the ports a row of a lower bank leaves a few cycles earlier, and a bank pointer
+waiting on lane 7 may pass one grant to another lane. In a trial that was not kept, all
+lanes held bank 2 and lane 7 sent every other row to bank 0. The mutant moved lane 7's
+second credit in each round from one cycle after its first to three, and lanes 0 to 6 kept
+the same longest runs. The specification states that the pointer moves past a granted
+bank, but not in which cycle a port makes its choice. Whether a row waits therefore
+depends on the cycle in which it reaches the queue, so a check would need a cycle-exact
+model of the queues, the arbiters and the credit loop, which neither the specification
+nor the bench has. The survivor stays.
+
+Not run: the sign-off mutants check at any level, so the counts in the tables above are
+still those of the earlier runs, the top and aggregation survivors against ``contention``,
+and gate-level runs of ``contention``.

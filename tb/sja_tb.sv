@@ -1828,13 +1828,67 @@ module sja_tb;
     set_mode(MODE_PROBE);
   endtask
 
+  // FAIRNESS AT THE CREDITS
+  // Every credit pulse is one grant. A lane fails when the pulses of other lanes since its
+  // own last one reach the bound.
+  task automatic log_grants(int cycles);
+    sender.grant_lanes.delete();
+    sender.grant_cycles.delete();
+    sender.log_grants = 1'b1;
+    wait_cycles(cycles);
+    sender.log_grants = 1'b0;
+  endtask
+
+  function automatic void check_grant_gaps(string label, bit [LANES-1:0] active, int bound);
+    int    since [LANES];
+    int    worst [LANES];
+    int    violations;
+    int    first_lane;
+    int    last_lane;
+    string worst_text;
+    violations = 0;
+    first_lane = -1;
+    last_lane = -1;
+    foreach (since[lane]) begin
+      since[lane] = 0;
+      worst[lane] = 0;
+      if (active[lane]) begin
+        if (first_lane < 0) first_lane = lane;
+        last_lane = lane;
+      end
+    end
+    foreach (sender.grant_lanes[position]) begin
+      int granted;
+      granted = sender.grant_lanes[position];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!active[lane]) continue;
+        if (lane == granted) since[lane] = 0;
+        else begin
+          since[lane]++;
+          if (since[lane] > worst[lane]) worst[lane] = since[lane];
+          if (since[lane] == bound) begin
+            violations++;
+            if (violations <= 5)
+              fail($sformatf("%s: lane %0d had no credit in the %0d grants up to cycle %0d", label, lane, bound,
+                             sender.grant_cycles[position]));
+          end
+        end
+      end
+    end
+
+    worst_text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      if (active[lane]) worst_text = {worst_text, $sformatf(" %0d", worst[lane])};
+    $display("%s: %0d grants; longest run without a grant per lane %0d-%0d:%s", label, sender.grant_lanes.size(),
+             first_lane, last_lane, worst_text);
+    if (sender.grant_lanes.size() < 100) fail($sformatf("%s: too few grants to judge fairness", label));
+    if (violations != 0) fail($sformatf("%s: %0d times an active lane waited %0d grants or more", label, violations, bound));
+  endfunction
+
   // RUN: STARVATION
-  // Lanes 1 to 7 hold bank 0 of every section and lane 0 stays idle. Every credit is one
-  // grant, and every active lane must get one within seven consecutive grants.
+  // Lanes 1 to 7 hold bank 0 of every section and lane 0 stays idle. Every active lane must
+  // get a credit within seven consecutive grants.
   task automatic test_starvation();
-    int since [LANES];
-    int worst [LANES];
-    int violations;
     watchdog_cycles = 60000;
     model.steerable_seeds(random_word());
     start_unit();
@@ -1843,37 +1897,55 @@ module sja_tb;
     for (int lane = 1; lane < LANES; lane++)
       for (int row = 0; row < 400; row++) send_probe(lane, steered_key(3'd0), 14'(lane), random_word());
     wait_cycles(300);
-    sender.grant_lanes.delete();
-    sender.grant_cycles.delete();
-    sender.log_grants = 1'b1;
-    wait_cycles(1200);
-    sender.log_grants = 1'b0;
+    log_grants(1200);
+    check_grant_gaps("lanes 1-7 on bank 0", 8'hfe, 7);
+  endtask
 
-    violations = 0;
-    foreach (since[lane]) begin
-      since[lane] = 0;
-      worst[lane] = 0;
-    end
-    foreach (sender.grant_lanes[position]) begin
-      int granted;
-      granted = sender.grant_lanes[position];
-      for (int lane = 1; lane < LANES; lane++) begin
-        if (lane == granted) since[lane] = 0;
-        else begin
-          since[lane]++;
-          if (since[lane] > worst[lane]) worst[lane] = since[lane];
-          if (since[lane] == 7) begin
-            violations++;
-            if (violations <= 5)
-              fail($sformatf("lane %0d had no credit in the 7 grants up to cycle %0d", lane, sender.grant_cycles[position]));
-          end
-        end
-      end
-    end
-    $display("grants: %0d; longest run without a grant per lane 1-7: %0d %0d %0d %0d %0d %0d %0d",
-             sender.grant_lanes.size(), worst[1], worst[2], worst[3], worst[4], worst[5], worst[6], worst[7]);
-    if (sender.grant_lanes.size() < 100) fail("too few grants to judge fairness");
-    if (violations != 0) fail($sformatf("%0d times an active lane waited 7 grants or more", violations));
+  // RUN: CONTENTION
+  // Every lane sends probes of one bank, or of one bank and now and then another bank of the
+  // same half. The grant log starts once the queues are full and ends before any lane runs
+  // out of rows.
+  task automatic contend(logic [2:0] held, logic [2:0] other, int bound);
+    string label;
+    label = (other == held) ? $sformatf("all lanes on bank %0d", held)
+                            : $sformatf("all lanes on bank %0d, one row in eight on bank %0d", held, other);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < 96; row++)
+        send_probe(lane, steered_key((row + lane) % 8 == 0 ? other : held), 14'(lane), random_word());
+    wait_cycles(100);
+    log_grants(300);
+    for (int lane = 0; lane < LANES; lane++)
+      if (sender.pending[lane].size() == 0)
+        fail($sformatf("%s: lane %0d ran out of rows inside the grant log", label, lane));
+    check_grant_gaps(label, 8'hff, bound);
+    wait_sent();
+    wait_drained();
+  endtask
+
+  task automatic test_contention();
+    logic [16:0] reset_seeds [4][32];
+    watchdog_cycles = 60000;
+    start_unit();
+
+    // Only the seed rows of key bits [31:29] are written, so every key of a bank reaches
+    // one word. Probes need no spread, and writing all 128 rows would nearly double the run.
+    reset_seeds = model.seeds;
+    for (int section = 0; section < SECTIONS; section++)
+      for (int row = 29; row < SEED_ROWS; row++) model.set_seed(section, row, 17'(1) << (row - 15));
+    write_changed_seeds(reset_seeds);
+    set_mode(MODE_PROBE);
+
+    // With all eight lanes on one bank the lane at the grant pointer is always requesting, so
+    // the pointer steps on at every grant and every lane gets a credit within eight grants.
+    for (int bank = 0; bank < 8; bank++) contend(3'(bank), 3'(bank), 8);
+
+    // A row for the other bank leaves at the latest straight after the lane's next grant in
+    // the held bank, because the dispatch port's pointer moves past the bank it served. The
+    // other bank is uncontended, so this adds about one credit per lane and round, and the
+    // frozen design stays at ten. A port that stays on the held bank leaves the row waiting,
+    // its lane's ring slots fill behind it and its credits stop for over a hundred grants.
+    contend(3'd4, 3'd6, 24);
+    contend(3'd2, 3'd0, 24);
   endtask
 
   // RUN SELECTION
@@ -1891,7 +1963,7 @@ module sja_tb;
     void'($value$plusargs("cases=%s", case_folder));
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "double_grant", "epoch", "flush", "ring", "core_reset", "ring_reset",
-                            "hot_group", "clear", "aliasing", "starvation"}))
+                            "hot_group", "clear", "aliasing", "contention", "starvation"}))
       give_up($sformatf("unknown run %s", test_name));
     configured = 1'b1;
     wait (run_ended);
@@ -1983,6 +2055,14 @@ module sja_tb;
     wait (configured);
     if (test_name == "starvation") begin
       test_starvation();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "contention") begin
+      test_contention();
       run_ended = 1'b1;
     end
   end
