@@ -36,9 +36,12 @@ $(ECO_DIR)/sources: $(ECO_DIR)/sources.stamp
 	sed -i -e 's#"rtl/#"$(ECO_DIR)/rtl/#g' -e 's#"tb/#"$(ECO_DIR)/tb/#g' $(ECO_DIR)/designs/*.json
 	touch $@
 
+$(ECO_RTL_sja_section): $(ECO_DIR)/sources
+	@test -f $@
+
 # SYNTHESIS OF THE PATCHED SECTION
 ECO_SYNTH_INPUTS := $(ECO_DIR)/sources tools/synth.tcl constraints/sja_section.func.sdc
-$(eval $(call eco_stamp,$(ECO_SYNTH)/sja_section.v,$(ECO_SYNTH_INPUTS) $(ECO_SOURCES) $(ECO_PATCHES),$(SYNTH_SETTINGS)))
+$(eval $(call eco_stamp,$(ECO_SYNTH)/sja_section.v,$(ECO_SYNTH_INPUTS) $(ECO_RTL_sja_section),$(SYNTH_SETTINGS)))
 $(ECO_SYNTH)/sja_section.v: $(ECO_SYNTH)/sja_section.v.stamp
 	@mkdir -p $(@D)
 	@echo "synthesis of the patched sja_section, log in $(@D)/synth.log"
@@ -157,6 +160,8 @@ eco-sources: $(ECO_DIR)/sources
 eco-synth: $(ECO_SYNTH)/sja_section.v
 eco-section: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/reports/6_final.png \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/sja_section_$(corner).lib)
+	@cmp $(BUILD)/sja_section/views/sja_section.lef $(ECO_VIEWS)/sja_section.lef \
+	  && echo "eco: the section's abstract after the ECO equals the frozen one (outline, pins and obstructions)"
 eco-top: $(ECO_TOP)/6_final.gds
 eco: eco-section eco-top $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/sja_top_$(corner).lib)
 
