@@ -113,6 +113,8 @@ class Session:
         self.check_counts = {}
         self.cross = []
         self.pair = []
+        self.port_groups = []
+        self.boundary_classes = []
         self.counts = {}
         self.times = {}
         self.sdc = {}
@@ -185,6 +187,19 @@ def read_report(session, path):
             elif key in ("cross", "pair"):
                 check, start_level, end_level, slack, start, end = rest
                 getattr(session, key).append((check, start_level, end_level, float(slack), start, end))
+            elif key == "port_group":
+                if rest[2] == "none":
+                    session.fault(f"no {rest[0]} path at the port group {rest[1]}")
+                else:
+                    check, group, slack, start, end = rest
+                    session.port_groups.append((check, group, float(slack), start, end))
+            elif key == "boundary_class":
+                if rest[3] == "none":
+                    if rest[2] != "to_ports":
+                        session.fault(f"no {rest[0]} path {rest[2].replace('_', ' ')} {rest[1]}")
+                else:
+                    check, instance, kind, slack, start, end = rest
+                    session.boundary_classes.append((check, instance, kind, float(slack), start, end))
             elif key == "pair_count":
                 check, start_level, end_level, count = rest
                 session.counts[(check, start_level, end_level)] = int(count)
@@ -332,10 +347,11 @@ def judge(session, out, unannotated_limit, asynchronous_inputs, digests):
         for instance in session.instances:
             if (instance, instance) not in pairs:
                 session.fault(f"no {check} path inside {instance}")
-        if not any(start_level != end_level for start_level, end_level in pairs):
+        if not any(start_level != end_level and "ports" not in (start_level, end_level)
+                   for start_level, end_level in pairs):
             session.fault(f"no {check} path across a partition boundary")
     for step in ("libraries", "netlists", "parasitics", "sdc", "constants", "annotation", "slack",
-                 "constrained", "paths"):
+                 "constrained", "paths", "ports"):
         if step not in session.times:
             session.fault(f"no run time of step {step}")
 
@@ -395,6 +411,14 @@ def summary_lines(sessions, unannotated_limit):
             if found == check:
                 count = session.counts.get((check, start_level, end_level), 0)
                 lines.append(f"  {start_level:<11} {end_level:<11} {slack:>9.1f} {count:>9}  {start} -> {end}")
+        lines.append(f"{session.name}: worst {check} slack at each group of the unit's ports")
+        for found, group, slack, start, end in session.port_groups:
+            if found == check:
+                lines.append(f"  {group:<23} {slack:>9.1f}  {start} -> {end}")
+        lines.append(f"{session.name}: worst {check} slack into each partition, out of it, and from it to the ports")
+        for found, instance, kind, slack, start, end in session.boundary_classes:
+            if found == check:
+                lines.append(f"  {instance:<11} {kind:<11} {slack:>9.1f}  {start} -> {end}")
         lines.append(f"{session.name}: worst {check} paths across a partition boundary")
         for found, start_level, end_level, slack, start, end in session.cross:
             if found == check:

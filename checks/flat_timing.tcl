@@ -365,9 +365,17 @@ foreach line [split [captured check_setup -verbose] "\n"] {
 lap constrained
 
 # PATHS
-# The worst path to every endpoint is sorted by the levels where it starts and ends. A pair of two
-# levels gives the boundary paths, and a level with itself the paths inside it. A path that is not
-# the worst to its endpoint is not seen here, so each pair's figure is the worst that it sets.
+# The worst path to every endpoint is sorted by the levels where it starts and ends, with the unit's
+# ports as a level of their own. A pair of two levels gives the boundary paths, and a level with
+# itself the paths inside it. A path that is not the worst to its endpoint is not seen here, so each
+# pair's figure is the worst that it sets.
+proc path_level {pin} {
+  if {[$pin is_top_level_port]} {
+    return ports
+  }
+  return [level_of [get_full_name $pin]]
+}
+
 proc report_ends {title path_ends} {
   set channel [open $::paths_file a]
   puts $channel "==== $title"
@@ -383,15 +391,16 @@ foreach {check side} {setup max hold min} {
   set crossing 0
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
       -sort_by_slack] {
-    set start [get_full_name [[[$path_end path] start_path] pin]]
+    set start_pin [[[$path_end path] start_path] pin]
+    set start [get_full_name $start_pin]
     set end [get_full_name [$path_end pin]]
-    set pair "[level_of $start] [level_of $end]"
+    set pair "[path_level $start_pin] [path_level [$path_end pin]]"
     dict incr counts $pair
     if {![dict exists $worst $pair]} {
       dict set worst $pair $path_end
       note pair $check $pair [ps [$path_end slack]] $start $end
     }
-    if {[lindex $pair 0] ne [lindex $pair 1] && $crossing < $crossing_paths} {
+    if {[lindex $pair 0] ne [lindex $pair 1] && "ports" ni $pair && $crossing < $crossing_paths} {
       incr crossing
       note cross $check $pair [ps [$path_end slack]] $start $end
       report_ends "$check, path $crossing across a partition boundary" [list $path_end]
@@ -405,6 +414,48 @@ foreach {check side} {setup max hold min} {
   }
 }
 lap paths
+
+# PORT GROUPS
+# The worst path from each group of input ports and to each group of output ports, as the unit's
+# integrator sees them.
+foreach {group pattern direction} {
+  lane_valid lane_valid* from lane_key lane_key* from lane_payload lane_payload* from
+  lane_credit lane_credit* to res_ready res_ready from res_valid res_valid to res_data res_data* to
+  ring_in ring_in_* from ring_out ring_out_* to
+} {
+  foreach {check side} {setup max hold min} {
+    set path_ends [find_timing_paths -$direction [get_ports $pattern] -path_delay $side -group_path_count 1 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $path_ends] == 0} {
+      note port_group $check $group none
+      continue
+    }
+    set path_end [lindex $path_ends 0]
+    note port_group $check $group [ps [$path_end slack]] [get_full_name [[[$path_end path] start_path] pin]] \
+      [get_full_name [$path_end pin]]
+  }
+}
+# PARTITION BOUNDARIES
+# The worst path into each partition instance, out of it, and from it straight to the unit's ports.
+dict for {instance level} $instances {
+  set inputs [get_pins $instance/* -filter "direction == input"]
+  set outputs [get_pins $instance/* -filter "direction == output"]
+  foreach {class options} [list into [list -through $inputs] out_of [list -through $outputs] \
+      to_ports [list -through $outputs -to [all_outputs]]] {
+    foreach {check side} {setup max hold min} {
+      set path_ends [find_timing_paths {*}$options -path_delay $side -group_path_count 1 -endpoint_path_count 1 \
+        -sort_by_slack]
+      if {[llength $path_ends] == 0} {
+        note boundary_class $check $instance $class none
+        continue
+      }
+      set path_end [lindex $path_ends 0]
+      note boundary_class $check $instance $class [ps [$path_end slack]] \
+        [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]
+    }
+  }
+}
+lap ports
 
 note end
 close $report

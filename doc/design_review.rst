@@ -139,3 +139,47 @@ Second review
        effect, and the core side waits for the request to fall before taking a new
        one.
      - ``core_reset``
+
+Review of the routed design
+---------------------------
+
+A third review read the routed levels, their sign-off records and flat timing before
+closure. Findings that changed the specification are kept here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C2
+     - The specification's size table still showed the top at its first synthesis
+       (32,870 cells) and an estimate of 14,000 where the requirements say about
+       11,000, and it did not say that the unit is about 149,000 cells against the
+       requirements' 119,000.
+     - minor
+     - The table gives each level's planned size from the closing run's synthesis at
+       ``LANE_QUEUE_DEPTH`` 10 and the causes of the difference. No level was padded or
+       cut.
+     - specification, section Size (synthesis of ``make signoff`` at d235519)
+   * - C3
+     - The aggregation partition's registers are clocked about 110 ps after the top's
+       mean, against 35 ps for the sections. That costs setup on every path out of
+       ``u_agg``, including the result stream, and hold on every path into it.
+     - moderate
+     - Kept, with the reason and the flat slack of each path class across the
+       boundary in the specification's clocking section.
+     - flat timing of the closing run, split by partition boundary
+   * - C4
+     - The specification said that every lane port is registered at the west edge,
+       while the worst flat path ran from ``lane_valid`` through the key queue's write
+       pointer increment.
+     - moderate
+     - The specification lists the logic between each lane pin and its first register
+       and the flat slack of each port group. No RTL change: the paths lie in the top,
+       which the ECO does not change.
+     - flat timing of the closing run and after the ECO, split by port group
+

@@ -130,6 +130,27 @@ run within about 35 ps of the top's. The aggregation partition lies 240 um from 
 root and its registers run about 110 ps behind, which its port budgets and the top's
 sign-off take from the views.
 
+We keep the aggregation partition late. Its own tree is 56 ps deeper than a section's,
+and its pin is the farthest from the root, so the buffer chain that feeds it cannot
+reach it early enough without delaying the whole top tree, which would cost every lane
+and section path instead. The late clock costs setup on the paths out of ``u_agg`` and
+hold on the paths into it, and flat timing of the closing run (``make signoff`` at
+d235519, split by boundary with ``checks/flat_timing.tcl`` of a later commit on the same
+netlists and SPEF) leaves every class with margin in func:
+
+=================================  ====================  ===================
+Paths                              Setup, SS (ps)        Hold, FF (ps)
+=================================  ====================  ===================
+top into ``u_agg``                 +149.5                +18.4
+``u_agg`` out to the top           +102.5                +80.8
+``u_agg`` to the result ports      +227.6                +80.8
+=================================  ====================  ===================
+
+The worst hold path into ``u_agg`` is a scan input that passes the top without a
+register (``scan_in[44]``), and the worst setup path out of it ends at a clock-gate
+enable in the survivor steering. The worst hold path out of ``u_agg`` ends at a result
+port. The ECO changes neither ``u_agg`` nor the top, so these margins stand after it.
+
 Scan
 ----
 
@@ -285,8 +306,40 @@ and the partitions' ports take half of that period.
 
 The top's own port budgets are the requirement's: 650 ps on the lanes, 450 ps on the
 result stream and 4 ns on the ring, counted from the mean clock arrival at the port
-registers. The lane budget leaves about a third of a cycle inside the top, so every
-lane port is registered at the west edge and ``lane_credit`` leaves from a register.
+registers. The lane budget leaves about a third of a cycle inside the top, so the lane
+ports go to registers at the west edge, and ``lane_credit`` leaves from a register. The
+logic between a lane pin and its first register is this, after the pin's port buffer:
+
+==================  ======================================================================
+Port                Logic before the first register
+==================  ======================================================================
+``lane_payload``    none but hold delay cells, into the lane's payload input register
+``lane_key``        none, into the eight key-queue entries of the lane, which are the key's
+                    input register and load under their own clock gates
+``lane_valid``      the valid input register directly, the enable of the key queue's write
+                    pointer increment, and the eight entries' clock-gate enables (the valid
+                    ANDed with the decoded write pointer)
+==================  ======================================================================
+
+Flat timing of the closing run (``make signoff`` at commit d235519, with the port-group
+split of ``checks/flat_timing.tcl`` at a later commit on the same netlists and SPEF) gives
+the worst slack of each group in func:
+
+==================  ====================  ===================
+Port                Setup, SS (ps)        Hold, FF (ps)
+==================  ====================  ===================
+``lane_payload``    +14.9                 +7.3
+``lane_valid``      +21.8                 +13.5
+``lane_key``        +33.4                 +13.1
+``lane_credit``     +156.0                +55.6
+==================  ====================  ===================
+
+The worst path of the unit is a payload bit, whose hold delay cells, needed for the zero
+minimum input delay at the fast corner, take its margin at the slow corner. The pointer
+increment and the clock-gate enables behind ``lane_valid`` leave it 6.9 ps more. All of
+these paths lie in the top, so the section ECO, which keeps the top's netlist, placement
+and wires, leaves them as they are. Flat timing after the ECO repeats them (see the ECO
+record).
 
 Power
 -----
