@@ -9,10 +9,12 @@ master ``sja_agg``). The chip connects only to the top's pins. The partitions ar
 here in short form, because their views are part of the hand-off set and the top was closed
 against their budgets and clock latencies.
 
-These notes describe the top of commit 8266ecd on the partitions of commit 7baae2e. Both
-partitions are signed off, and the top is not (see Open items). Pin positions are taken from
-the abstracts (``sja_top.lef``, ``sja_section.lef``, ``sja_agg.lef``), and outlines from the
-floorplan reports that ``flow/floorplan_top.tcl`` and ``flow/floorplan_partition.tcl`` write.
+These notes describe the layouts of the closing run: the partitions as built and signed off
+at commit d235519, and the top as built at commit 69a6abc, whose grid change touches only the
+top. The section that chip integration takes is the one after the arbiter ECO, whose abstract
+equals the frozen one byte for byte. Pin positions are taken from the abstracts
+(``sja_top.lef``, ``sja_section.lef``, ``sja_agg.lef``), and outlines from the floorplan
+reports that ``flow/floorplan_top.tcl`` and ``flow/floorplan_partition.tcl`` write.
 
 Outline
 -------
@@ -55,9 +57,7 @@ Top pins
 --------
 
 Every signal pin is on the die edge. Positions are pin centres along the edge, taken from
-``sja_top.lef``. That abstract was written from the layout of 732b19c. We compared the
-signal pins of the 8266ecd layout with it, and all 943 are at the same place and on the same
-layer.
+``sja_top.lef``. The pins have not moved since the layout of 732b19c.
 
 =============  =============================================  ====  =====  ======  ================================================
 Group          Ports                                          Pins  Edge   Layers  Position (um)
@@ -108,16 +108,14 @@ built by ``flow/power_partition.tcl`` and ``flow/power_top.tcl``.
 Level            Pin layer  Supply pins                                            Grid below the pins
 ===============  =========  =====================================================  ======================================================
 ``sja_top``      M9         north-south straps over the core height, 1.6 um wide,  M1 and M2 rails, M5 and M6 every 5.4 um, M7 every
-                            each rail every 6.4 um (75 per rail at 8266ecd)        10.8 um (double width over each ring), M8 every 6.4 um
+                            each rail every 6.4 um (75 per rail)                   10.8 um (a pair every 1.632 um over each ring), M8
+                                                                                   every 6.4 um
 ``sja_section``  M6         east-west straps across the core, 0.288 um wide,       M1 and M2 rails, M5 every 5.4 um
                             each rail every 5.4 um (33 ``VDD``, 34 ``VSS``)
 ``sja_agg``      M6         as the section (33 ``VDD``, 33 ``VSS``)                M1 and M2 rails, M5 every 2.7 um
 ===============  =========  =====================================================  ======================================================
 
-The top meets each partition's M6 pins with M7 straps every 10.8 um over the partition. Note
-that ``sja_top.lef`` of the 732b19c layout still shows the earlier M9 straps, 48 per rail
-every 10 um. The top's views and GDS in the hand-off set must come from the 8266ecd layout or
-a later one.
+The top meets each partition's M6 pins with M7 straps every 10.8 um over the partition.
 
 The top is fed on its M9 straps from the chip's bump array directly above it. The IR
 analysis models the array as ``flow/bump_sources.py`` writes it into the top's sign-off
@@ -157,24 +155,26 @@ clock buffers of its own, one every 60 um from a tree net near the root, chosen 
 partition's registers run close to the top's mean register arrival. In the top's layout of
 732b19c they ran +33.3, -20.9, +25.9 and +11.2 ps from that mean in ``u_section0`` to
 ``u_section3`` and +108.9 ps in ``u_agg`` (record Top layout to GDS, section Partition
-clocks). The top's clock skew was 34.7 ps in its whole sign-off at 732b19c.
+clocks). The specification's clocking section gives the reason the aggregation partition
+stays late and the flat slack across its boundary.
 
 The insertion delays as the timing views give them (``min_clock_tree_path`` and
 ``max_clock_tree_path`` at zero input slew, ps) are:
 
-===============  ============  ===============  =============  =============
-View             Clock         Slow, min / max  Typical        Fast
-===============  ============  ===============  =============  =============
-``sja_section``  ``clk``       130.9 / 158.9    96.8 / 122.4   77.7 / 102.3
-``sja_agg``      ``clk``       171.6 / 230.5    127.9 / 179.9  103.6 / 152.4
-``sja_top``      ``clk``       203.9 / 364.4    152.8 / 283.7  124.2 / 238.9
-``sja_top``      ``ring_clk``  74.6 / 85.6      54.1 / 63.8    42.9 / 52.2
-===============  ============  ===============  =============  =============
+=====================  ============  ===============  =============  =============
+View                   Clock         Slow, min / max  Typical        Fast
+=====================  ============  ===============  =============  =============
+``sja_section``        ``clk``       130.9 / 158.9    96.8 / 122.4   77.7 / 102.3
+``sja_section``, ECO   ``clk``       130.9 / 159.2    96.8 / 122.6   77.7 / 102.5
+``sja_agg``            ``clk``       171.6 / 230.5    127.9 / 179.9  103.6 / 152.4
+``sja_top``            ``clk``       232.3 / 363.6    175.5 / 282.8  143.4 / 238.1
+``sja_top``            ``ring_clk``  72.3 / 85.3      52.9 / 60.9    41.5 / 48.2
+=====================  ============  ===============  =============  =============
 
-The partition rows are from ``sja_section_*.lib`` and ``sja_agg_*.lib`` of the 7baae2e
-layouts, and the top's clock tree takes the mean of the slow pair (144.9 ps and 201.0 ps) as
-each partition's insertion. The top rows are from ``sja_top_*.lib`` of the 732b19c layout.
-The 8266ecd layout has no views yet, so its insertion delays are not yet measured.
+The partition rows are from the views of the closing run (the frozen section and the
+aggregation partition at d235519, the section after the ECO at 69a6abc), and the top's from
+its views at 69a6abc. The top's clock tree takes the mean of each partition's slow pair
+(144.9 ps and 201.0 ps) as its insertion.
 
 ``rst_n`` and ``ring_rst_n`` are asserted low asynchronously and released through their own
 two-stage synchronizers in the top (``sja_reset_sync``, instance ``u_core_reset_sync`` on
