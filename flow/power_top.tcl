@@ -36,13 +36,15 @@ add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
 # RING GRID
 # A ring draws about 6.5 mW by its view in a 6 x 17 um outline, through M4 bars alone. Close M5
 # straps take each bar down at many points, and M6 straps and close M7 straps over the ring
-# carry the current up to the core grid. M7 may be at most 0.64 um wide (M7.W.2), so the M7
-# metal comes as pairs of 0.544 um straps every 1.632 um rather than wider straps.
+# carry the current up to the core grid. M7 may be at most 0.64 um wide (M7.W.2), so each M7
+# strap over a ring is two 0.544 um straps 0.032 um apart. The gap takes no routing track, so
+# the routing resources, and with them the placement, stay close to those of one wide strap.
 define_pdn_grid -name rings -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list [lindex $macro_halo 0] [lindex $macro_halo 1] [lindex $macro_halo 0] [lindex $macro_halo 1]]
 add_pdn_stripe -grid rings -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid rings -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
-add_pdn_stripe -grid rings -layer M7 -width 0.544 -spacing 0.272 -pitch 1.632 -offset 0.5
+add_pdn_stripe -grid rings -layer M7 -width 0.544 -spacing 1.088 -pitch 3.264 -offset 0.5
+add_pdn_stripe -grid rings -layer M7 -width 0.544 -spacing 1.088 -pitch 3.264 -offset 1.076
 add_pdn_connect -grid rings -layers {M4 M5}
 add_pdn_connect -grid rings -layers {M5 M6}
 add_pdn_connect -grid rings -layers {M6 M7} -cut_pitch 0.078
