@@ -5,7 +5,8 @@ import re
 import sys
 
 CELL_VT = re.compile(r"_ASAP7_75t_(SL|L)\b")
-GAPS = re.compile(r"^grants: (\d+); longest run without a grant per lane 1-7:((?: \d+){7})\s*$", re.M)
+GAPS = re.compile(r"^lanes 1-7 on bank \d+: (\d+) grants; longest run without a grant per lane 1-7:((?: \d+){7})\s*$",
+                  re.M)
 LIMIT = 7                                   # consecutive grants without one for an active lane
 
 
