@@ -134,22 +134,24 @@ We keep the aggregation partition late. Its own tree is 56 ps deeper than a sect
 and its pin is the farthest from the root, so the buffer chain that feeds it cannot
 reach it early enough without delaying the whole top tree, which would cost every lane
 and section path instead. The late clock costs setup on the paths out of ``u_agg`` and
-hold on the paths into it, and flat timing of the closing run (``make signoff`` at
-d235519, split by boundary with ``checks/flat_timing.tcl`` of a later commit on the same
-netlists and SPEF) leaves every class with margin in func:
+hold on the paths into it, and flat timing of the closing layouts (the partitions of
+commit d235519 and the top of commit de9c190, ``make check-flat-timing``) leaves every class
+with margin in func:
 
 =================================  ====================  ===================
 Paths                              Setup, SS (ps)        Hold, FF (ps)
 =================================  ====================  ===================
-top into ``u_agg``                 +149.5                +18.4
-``u_agg`` out to the top           +102.5                +80.8
-``u_agg`` to the result ports      +227.6                +80.8
+into ``u_agg``                     +176.2                +28.7
+``u_agg`` out to the top           +143.5                +78.1
+``u_agg`` to the result ports      +264.0                +78.1
 =================================  ====================  ===================
 
-The worst hold path into ``u_agg`` is a scan input that passes the top without a
-register (``scan_in[44]``), and the worst setup path out of it ends at a clock-gate
-enable in the survivor steering. The worst hold path out of ``u_agg`` ends at a result
-port. The ECO changes neither ``u_agg`` nor the top, so these margins stand after it.
+The worst paths into ``u_agg`` come from the unit's pins: ``res_ready`` for setup and a
+scan input that passes the top without a register (``scan_in[47]``) for hold. From the
+top's own registers the worst is +198.6 ps for setup. The worst setup path out of ``u_agg``
+ends at a clock-gate enable in the survivor steering, and the worst hold path out of it at
+a result port. The ECO changes neither ``u_agg`` nor the top, so these margins stand after
+it.
 
 Scan
 ----
@@ -321,25 +323,24 @@ Port                Logic before the first register
                     ANDed with the decoded write pointer)
 ==================  ======================================================================
 
-Flat timing of the closing run (``make signoff`` at commit d235519, with the port-group
-split of ``checks/flat_timing.tcl`` at a later commit on the same netlists and SPEF) gives
-the worst slack of each group in func:
+Flat timing of the closing layouts (the partitions of commit d235519 and the top of commit
+de9c190, ``make check-flat-timing``) gives the worst slack of each group in func:
 
 ==================  ====================  ===================
 Port                Setup, SS (ps)        Hold, FF (ps)
 ==================  ====================  ===================
-``lane_payload``    +14.9                 +7.3
-``lane_valid``      +21.8                 +13.5
-``lane_key``        +33.4                 +13.1
-``lane_credit``     +156.0                +55.6
+``lane_payload``    +12.5                 +30.4
+``lane_valid``      +15.9                 +34.3
+``lane_key``        +17.1                 +22.9
+``lane_credit``     +159.8                +43.8
 ==================  ====================  ===================
 
-The worst path of the unit is a payload bit, whose hold delay cells, needed for the zero
-minimum input delay at the fast corner, take its margin at the slow corner. The pointer
-increment and the clock-gate enables behind ``lane_valid`` leave it 6.9 ps more. All of
-these paths lie in the top, so the section ECO, which keeps the top's netlist, placement
-and wires, leaves them as they are. Flat timing after the ECO repeats them (see the ECO
-record).
+The worst path of the unit is a payload bit. Its hold delay cells, which the top's hold
+repair put in for the zero minimum input delay, take its margin at the slow corner. The
+pointer increment and the clock-gate enables behind ``lane_valid`` leave it 3.4 ps more.
+All of these paths lie in the top, so the section ECO, which keeps the top's netlist,
+placement and wires, leaves them as they are. Flat timing after the ECO gives +12.0 ps on
+the same payload path (record Arbiter ECO on the signed-off section).
 
 Power
 -----

@@ -14,9 +14,10 @@ HANDOFF_ITEMS = \
   sja_agg:SDC-views:$(BUILD)/sja_agg/views/sja_agg.views.sdc $(call handoff_modes,sja_agg) \
   sja_top:GDS:$(ECO_TOP)/6_final.gds sja_top:netlist:$(sja_top_layout)/6_final.v \
   sja_top:SPEF:$(sja_top_layout)/6_final.spef $(call handoff_views,sja_top,$(ECO_TOP_VIEWS)) $(call handoff_modes,sja_top) \
+  flat:flat-timing:$(BUILD)/checks/flat-timing/summary.txt flat:flat-timing-eco:$(BUILD)/checks/flat-timing-eco/summary.txt \
   $(foreach mode,func shift,$(foreach corner,slow fast,\
-    flat:flat-timing:$(BUILD)/checks/flat-timing/$(mode).$(corner).log \
-    flat:flat-timing-eco:$(BUILD)/checks/flat-timing-eco/$(mode).$(corner).log))
+    flat:flat-timing:$(BUILD)/checks/flat-timing/$(mode).$(corner).paths.rpt \
+    flat:flat-timing-eco:$(BUILD)/checks/flat-timing-eco/$(mode).$(corner).paths.rpt))
 
 handoff: eco-section eco-top $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/sja_top_$(corner).lib) \
   gds-sja_agg views-sja_agg
