@@ -137,11 +137,9 @@ locked limits of each level's sign-off, 3% per rail in all.
 ===============  =====  =====================  ===================================================
 Level            Share  Measured, VDD / VSS    Run
 ===============  =====  =====================  ===================================================
-``sja_top``      2.5%   1.69% / 1.98%          power and IR checks alone on the layout of 8266ecd,
-                                               in the record Whole sign-off of the top at 732b19c
-``sja_top``      2.5%   3.13% / 2.56%, failed  whole sign-off of the top at 732b19c
-``sja_section``  0.5%   0.41%                  Sign-off of both partitions, layouts of 7baae2e
-``sja_agg``      0.5%   0.41%                  Sign-off of both partitions, layouts of 7baae2e
+``sja_top``      2.5%   1.69% / 1.98%          closing run, top at c10be65 (layout of de9c190)
+``sja_section``  0.5%   0.41% / 0.31%          closing run, partitions at d235519
+``sja_agg``      0.5%   0.40% / 0.41%          closing run, partitions at d235519
 ===============  =====  =====================  ===================================================
 
 Clocks and resets
@@ -317,11 +315,27 @@ budget and the strip wire take the other 650 ps.
 Hand-off set
 ------------
 
-``make handoff`` builds the hand-off set into one folder. For each of ``sja_section``,
-``sja_agg`` and ``sja_top`` it holds the GDS, the LEF abstract, the Liberty views at the slow,
-typical and fast corners, the final netlist, the SPEF and the SDC of each mode (func and
-shift), with a manifest that names the commit. The target is still being written, and no
-hand-off set has been built yet.
+``make handoff`` collects the hand-off set in ``build/handoff``, one folder a level and one
+for flat timing, with ``MANIFEST.txt``, which names the commit of the checkout and, for each
+file, where it was built and its SHA-256:
+
+===============  ==========================================================================
+Folder           Contents
+===============  ==========================================================================
+``sja_section``  the section after the ECO: GDS, LEF, Liberty at the slow, typical and fast
+                 corners, final netlist, SPEF, the SDC of each mode and the SDC its views
+                 were built from
+``sja_agg``      the same for the aggregation partition
+``sja_top``      the top with the ECO section merged into its GDS, LEF, Liberty at each
+                 corner written with the ECO section's views, final netlist, SPEF and the
+                 SDC of each mode
+``flat``         flat timing summaries and path reports of each mode and corner, with the
+                 frozen section and with the ECO section in all four places
+===============  ==========================================================================
+
+Nothing in the set is committed. It is built from the working build of the commit named in
+the manifest, and the layouts in it are those of the records Closing sign-off run and
+Arbiter ECO on the signed-off section.
 
 What rests on estimates
 -----------------------
@@ -335,15 +349,14 @@ What rests on estimates
 - **Macro power.** A macro's power is its Liberty power plus the figure that the
   specification gives in section Power and the sign-off limits set per macro: 3 mW for a
   ``fakeram_256x64``, 2 mW for a ``fakeregfile_128x64`` and 1 mW for a
-  ``fakeregfile_32x46``, 120 mW in all. Each lane ring then draws 6.5 mW (Whole sign-off of
-  the top at 732b19c, section IR drop). Macros take 46.6 mW of a section's 54.1 mW and
-  60.1 mW of the aggregation partition's 61.7 mW (sign-off reports of the partitions at
-  7baae2e). The unit's 341.4 mW at the workload (whole sign-off of the top at 732b19c) and
-  every IR figure above rest on these placeholders.
-- **Flat timing.** The flat run (+15.1 ps setup at slow, +7.2 ps hold at fast) was on the
-  top of 732b19c, not 8266ecd. It did not check slew, capacitance, fanout or pulse width,
-  and it left out 40.6 fF of coupling capacitance on the partitions' port nodes (record Flat
-  timing across both levels). No noise analysis has been run.
+  ``fakeregfile_32x46``, 120 mW in all. Macros take 46.6 mW of a section's 54.1 mW and
+  60.1 mW of the aggregation partition's 61.7 mW, and 330.1 mW of the unit's 341.4 mW at
+  the workload (closing run). Every IR figure above rests on these placeholders.
+- **Flat timing.** The flat runs on the closing layouts (+12.5 ps setup at slow and +7.1 ps
+  hold at fast, frozen; +12.0 ps and +7.1 ps with the ECO section) do not check slew,
+  capacitance, fanout or pulse width, and leave out about 40 fF of coupling capacitance
+  on the partitions' port nodes (record Flat timing across both levels). No noise analysis
+  has been run.
 - **Physical checks.** In the partitions' sign-off, LVS traced the GDS's metal and vias to
   the cells' pins, because the kit has no LVS deck, and the DRC deck ran on 36 of the die's
   windows, with markers of rules that stock blocks break too left unjudged (Sign-off of both
@@ -352,9 +365,9 @@ What rests on estimates
 Open items
 ----------
 
-- The top's whole sign-off at 8266ecd is owed. On that layout, whose layout flow gave setup
-  +16.2 ps at slow and hold +7.3 ps at fast, lvs, placement, grid, electrical and slack
-  passed again, and routing and clocks had not finished (Whole sign-off of the top at
-  732b19c).
-- The late change to the section arbiter (the ECO) is not done. The ``sja_section`` layout,
-  and with it all four placements, will change once more.
+- The closing figures come from two runs, the partitions' at d235519 and the top's at
+  c10be65. One ``make signoff`` from a clean checkout at a single commit, frozen and ECO, is
+  owed, and with it the release.
+- The top after the ECO has passed its frozen check (netlist, placement, clock tree and
+  every layer's wires unchanged) and its timing (setup +22.4 ps, hold +7.0 ps) in a partial
+  run. Its whole sign-off run is owed.

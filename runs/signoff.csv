@@ -32,16 +32,16 @@ sja_section,wire_length_um,185589
 sja_top,bench_cycles,15743
 sja_top,bench_keys_per_cycle,6.08
 sja_top,bench_survivor_latency_cycles,13
-sja_top,cell_area_um2,5264.77
+sja_top,cell_area_um2,5341.14
 sja_top,core_area_um2,112459
 sja_top,die_area_um2,114008
 sja_top,excepted_endpoints,300
 sja_top,exceptions,16
-sja_top,hold_slack_ns,0.00665
+sja_top,hold_slack_ns,0.007011
 sja_top,max_delays_ns,11
 sja_top,period_ns,1
-sja_top,power_mw,341.398
-sja_top,setup_slack_ns,0.019444
+sja_top,power_mw,341.437
+sja_top,setup_slack_ns,0.022433
 sja_top,synth_cells,25034
 sja_top,timed_endpoints,31532
-sja_top,wire_length_um,655409
+sja_top,wire_length_um,639157
