@@ -360,4 +360,8 @@ RTL freeze
 The RTL is frozen at commit 5873930, the last commit that changed ``rtl/``. Every level
 is routed from it. A later change to the RTL needs a reason from a
 sign-off report, a review or a failing test, named in its commit message. The late
-change to the section arbiter is taken as an ECO on the frozen design.
+change to the section arbiter is taken as an ECO on the frozen design: the RTL and
+testbench changes are patches in ``eco/``, which make applies to a copy of the sources, so
+the frozen design still builds from the tree as it stands. The ECO brings the new
+next-state logic of the arbiters' pointer registers into the routed section, keeping its
+outline, pins and every cell that stands in place.

@@ -143,6 +143,39 @@ synthesized standard cells of the level.
      - n/a
      - n/a
      - n/a
+   * - `Closing sign-off run <signoff_c10be65.rst>`_
+     - d235519 (partitions), c10be65 (top, layout of de9c190)
+     - section / agg / top
+     - SIGNOFF PASS at every level
+     - +271.6 / +46.7 / +22.4
+     - 0 / 0 / 0
+     - +10.4 / +8.6 / +7.0 at FF
+     - n/a
+     - 0 / 0 / 0
+     - 28,444 / 10,335 / 25,034
+     - 70.5% / 76.7% with macros / n/a
+   * - `Flat timing, closing layouts <signoff_c10be65.rst>`_
+     - d235519 (partitions), de9c190 (top)
+     - flat
+     - flat timing, func and shift
+     - +12.5
+     - 0
+     - +7.1 at FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Arbiter ECO <eco_c10be65.rst>`_
+     - 6316409 and later, on the closing layouts
+     - section after the ECO / flat
+     - SIGNOFF PASS (section); top frozen and timing checks only
+     - +250.1 / flat +12.0
+     - 0
+     - +10.4 / flat +7.1 at FF
+     - n/a
+     - 0 (router)
+     - 28,385 (patched synthesis)
+     - n/a
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all

@@ -29,6 +29,21 @@ sja_section,setup_slack_ns,0.27164
 sja_section,synth_cells,28444
 sja_section,timed_endpoints,19084
 sja_section,wire_length_um,185589
+sja_section_eco,bench_cycles,15583
+sja_section_eco,bench_keys_per_cycle,6.49
+sja_section_eco,bench_survivor_latency_cycles,13
+sja_section_eco,cell_area_um2,4429.42
+sja_section_eco,core_area_um2,14296.8
+sja_section_eco,die_area_um2,14860.7
+sja_section_eco,excepted_endpoints,0
+sja_section_eco,exceptions,2
+sja_section_eco,hold_slack_ns,0.010445
+sja_section_eco,period_ns,1
+sja_section_eco,power_mw,54.0861
+sja_section_eco,setup_slack_ns,0.250073
+sja_section_eco,synth_cells,28385
+sja_section_eco,timed_endpoints,19084
+sja_section_eco,wire_length_um,189667
 sja_top,bench_cycles,15743
 sja_top,bench_keys_per_cycle,6.08
 sja_top,bench_survivor_latency_cycles,13
