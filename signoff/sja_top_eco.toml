@@ -22,6 +22,7 @@ name = "sja_section"
 lef = "build/eco/sja_section/views/sja_section.lef"
 gds = "build/eco/sja_section/layout/6_final.gds"
 lib = { slow = "build/eco/sja_section/views/sja_section_slow.lib", typical = "build/eco/sja_section/views/sja_section_typical.lib", fast = "build/eco/sja_section/views/sja_section_fast.lib" }
+report = "build/signoff/sja_section_eco/report.json"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
