@@ -214,8 +214,9 @@ What failed or went unchecked
 
 - The top after the ECO has not had a whole sign-off run: only its frozen check and its
   timing group (slack, corners, electrical, parasitics) ran, and the run was stopped before
-  its clocks, sdc, constrained and exceptions checks ended. Its power, IR drop, DRC, LVS,
-  levels and function checks are owed.
+  its clocks, sdc, constrained and exceptions checks ended. Its levels check passes on the
+  ECO section's run (``--only levels``). Its power, IR drop, DRC, LVS and function checks
+  are owed.
 - The frozen section's sign-off ran the testbench without ``contention`` (clean checkout at
   d235519); the ECO section's ran it with ``contention`` and ``starvation``.
 - ``make signoff`` with the ECO steps has not run from a clean checkout; the ECO was built
