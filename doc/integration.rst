@@ -9,9 +9,9 @@ master ``sja_agg``). The chip connects only to the top's pins. The partitions ar
 here in short form, because their views are part of the hand-off set and the top was closed
 against their budgets and clock latencies.
 
-These notes describe the layouts of the closing run: the partitions as built and signed off
-at commit d235519, and the top as built at commit 69a6abc, whose grid change touches only the
-top. The section that chip integration takes is the one after the arbiter ECO, whose abstract
+These notes describe the layouts of the release run (``make signoff`` from a clean checkout
+at commit 2823926, record Release sign-off run), which are byte for byte those of the
+earlier closing and ECO runs. The section that chip integration takes is the one after the arbiter ECO, whose abstract
 equals the frozen one byte for byte. Pin positions are taken from the abstracts
 (``sja_top.lef``, ``sja_section.lef``, ``sja_agg.lef``), and outlines from the floorplan
 reports that ``flow/floorplan_top.tcl`` and ``flow/floorplan_partition.tcl`` write.
@@ -137,9 +137,9 @@ locked limits of each level's sign-off, 3% per rail in all.
 ===============  =====  =====================  ===================================================
 Level            Share  Measured, VDD / VSS    Run
 ===============  =====  =====================  ===================================================
-``sja_top``      2.5%   1.69% / 1.98%          closing run, top at c10be65 (layout of de9c190)
-``sja_section``  0.5%   0.41% / 0.31%          closing run, partitions at d235519
-``sja_agg``      0.5%   0.40% / 0.41%          closing run, partitions at d235519
+``sja_top``      2.5%   1.69% / 1.98%          release run at 2823926, frozen top
+``sja_section``  0.5%   0.41% / 0.31%          release run at 2823926, frozen and after the ECO
+``sja_agg``      0.5%   0.40% / 0.41%          release run at 2823926
 ===============  =====  =====================  ===================================================
 
 Clocks and resets
@@ -169,10 +169,15 @@ View                   Clock         Slow, min / max  Typical        Fast
 ``sja_top``            ``ring_clk``  72.3 / 85.3      52.9 / 60.9    41.5 / 48.2
 =====================  ============  ===============  =============  =============
 
-The partition rows are from the views of the closing run (the frozen section and the
-aggregation partition at d235519, the section after the ECO at 69a6abc), and the top's from
-its views at 69a6abc. The top's clock tree takes the mean of each partition's slow pair
-(144.9 ps and 201.0 ps) as its insertion.
+The rows are from the views of the release run at 2823926, which equal those of the
+earlier closing and ECO runs byte for byte. The top's clock tree takes the mean of each
+partition's slow pair (144.9 ps and 201.0 ps) as its insertion.
+
+Each corner's view is written in a session that reads only that corner's libraries
+(``flow/views.tcl``), because with several corners read the fast view would carry the slow
+corner's clock-to-output and hide hold misses at the top. In the ECO section's views the
+``clk`` to ``cfg_done`` arc at the table's first slew and load reads 205.4 ps (slow),
+151.6 ps (typical) and 121.1 ps (fast).
 
 ``rst_n`` and ``ring_rst_n`` are asserted low asynchronously and released through their own
 two-stage synchronizers in the top (``sja_reset_sync``, instance ``u_core_reset_sync`` on
@@ -333,9 +338,9 @@ Folder           Contents
                  frozen section and with the ECO section in all four places
 ===============  ==========================================================================
 
-Nothing in the set is committed. It is built from the working build of the commit named in
-the manifest, and the layouts in it are those of the records Closing sign-off run and
-Arbiter ECO on the signed-off section.
+Nothing in the set is committed. It is built from the build folder of the checkout named
+in the manifest; the set of the release was built in the clean checkout of the record
+Release sign-off run, after its sign-off.
 
 What rests on estimates
 -----------------------
@@ -351,8 +356,8 @@ What rests on estimates
   ``fakeram_256x64``, 2 mW for a ``fakeregfile_128x64`` and 1 mW for a
   ``fakeregfile_32x46``, 120 mW in all. Macros take 46.6 mW of a section's 54.1 mW and
   60.1 mW of the aggregation partition's 61.7 mW, and 330.1 mW of the unit's 341.4 mW at
-  the workload (closing run). Every IR figure above rests on these placeholders.
-- **Flat timing.** The flat runs on the closing layouts (+12.5 ps setup at slow and +7.1 ps
+  the workload (release run at 2823926). Every IR figure above rests on these placeholders.
+- **Flat timing.** The flat runs of the release run (+12.5 ps setup at slow and +7.1 ps
   hold at fast, frozen; +12.0 ps and +7.1 ps with the ECO section) do not check slew,
   capacitance, fanout or pulse width, and leave out about 40 fF of coupling capacitance
   on the partitions' port nodes (record Flat timing across both levels). No noise analysis
@@ -365,9 +370,10 @@ What rests on estimates
 Open items
 ----------
 
-- The closing figures come from two runs, the partitions' at d235519 and the top's at
-  c10be65. One ``make signoff`` from a clean checkout at a single commit, frozen and ECO, is
-  owed, and with it the release.
-- The top after the ECO has passed its frozen check (netlist, placement, clock tree and
-  every layer's wires unchanged) and its timing (setup +22.4 ps, hold +7.0 ps) in a partial
-  run. Its whole sign-off run is owed.
+- No check of the release run failed (``make signoff`` and ``signoff run --release`` at
+  commit 2823926, record Release sign-off run), and no item is pending.
+- The estimates above stand until the macros have views at every corner and their own
+  power figures; flat timing has no noise analysis.
+- The scan chains of the section after the ECO were flushed at the section alone (8
+  chains), not through the top with the ECO section in its four places; the ECO adds and
+  removes no register.

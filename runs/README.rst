@@ -176,6 +176,17 @@ synthesized standard cells of the level.
      - 0 (router)
      - 28,385 (patched synthesis)
      - n/a
+   * - `Release sign-off run <signoff_2823926.rst>`_
+     - 2823926, clean checkout
+     - section / agg / top, frozen and after the ECO; flat
+     - SIGNOFF PASS at every level, frozen and after the ECO
+     - +271.6 / +46.7 / +22.4; after the ECO +250.1 / +22.4; flat +12.5 and +12.0
+     - 0
+     - +10.4 / +8.6 / +7.0 at FF; flat +7.1
+     - n/a
+     - 0 at every level
+     - 28,444 / 10,335 / 25,034; 28,385 after the ECO
+     - 70.5% / 76.7% with macros / n/a
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all

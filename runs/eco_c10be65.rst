@@ -212,6 +212,10 @@ Nothing of it is committed.
 What failed or went unchecked
 -----------------------------
 
+The whole runs owed below were made later, from a clean checkout at commit 2823926 (record
+Release sign-off run): the top after the ECO gave ``SIGNOFF PASS`` there, with every figure
+of this record unchanged. The list stands as it was at this run.
+
 - The top after the ECO has not had a whole sign-off run: only its frozen check and its
   timing group (slack, corners, electrical, parasitics) ran, and the run was stopped before
   its clocks, sdc, constrained and exceptions checks ended. Its levels check passes on the

@@ -60,3 +60,19 @@ sja_top,setup_slack_ns,0.022433
 sja_top,synth_cells,25034
 sja_top,timed_endpoints,31532
 sja_top,wire_length_um,639157
+sja_top_eco,bench_cycles,15583
+sja_top_eco,bench_keys_per_cycle,6.49
+sja_top_eco,bench_survivor_latency_cycles,13
+sja_top_eco,cell_area_um2,5341.14
+sja_top_eco,core_area_um2,112459
+sja_top_eco,die_area_um2,114008
+sja_top_eco,excepted_endpoints,300
+sja_top_eco,exceptions,16
+sja_top_eco,hold_slack_ns,0.007011
+sja_top_eco,max_delays_ns,11
+sja_top_eco,period_ns,1
+sja_top_eco,power_mw,341.603
+sja_top_eco,setup_slack_ns,0.022433
+sja_top_eco,synth_cells,25034
+sja_top_eco,timed_endpoints,31532
+sja_top_eco,wire_length_um,639157
