@@ -140,6 +140,11 @@ commit: the section after the ECO, the aggregation partition and the top with th
 section, each with GDS, LEF, Liberty at three corners, netlist, SPEF and SDC, and both flat
 timing sets.
 
+The cycle model is not part of ``make signoff``. It was run in the same checkout after the
+hand-off: ``python3 model/sja_cycle_model.py`` gives 6.04 keys per cycle at LANE_QUEUE_DEPTH
+10 with the frozen pointer, and ``--pointer granted`` 6.51 with the pointer after the ECO
+(standard error 0.003 each), the figures of the ECO record.
+
 Against the earlier runs
 ------------------------
 
