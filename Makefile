@@ -141,6 +141,7 @@ help:
 	@echo "  eco                    the arbiter ECO on the routed section, and the top's GDS and views with it"
 	@echo "  eco-starvation         the starvation run on the frozen and the ECO design, RTL and netlist"
 	@echo "  eco-flat-timing        flat timing with the ECO section in all four places"
+	@echo "  eco-scan               scan shift through every chain of the ECO section, alone and in the top"
 	@echo "  handoff                GDS, LEF, Liberty, netlist, SPEF and SDC of every level, with a manifest"
 	@echo "  clean                  remove $(BUILD)"
 	@echo "Levels: $(LEVELS)"
@@ -159,8 +160,8 @@ ci:
 # level, then the project's own checks on the routed netlists, flat timing among them. The
 # partitions are laid out first; the top's layout then runs beside the partitions' sign-off,
 # and the project's checks and the ECO's layout beside the top's sign-off. The ECO section and
-# the top after it are signed off next, beside the starvation check and flat timing with the
-# ECO section. One sign-off runs at a time. Each step runs even when an earlier one failed, and
+# the top after it are signed off next, beside the starvation check, flat timing and scan shift
+# with the ECO section. One sign-off runs at a time. Each step runs even when an earlier one failed, and
 # the target fails if any did. Each level's figures are written to runs/signoff.csv
 # (SIGNOFF_FLAGS).
 SIGNOFF_FLAGS ?= --record
@@ -181,7 +182,8 @@ signoff:
 	$(call signoff_level,sja_top) || status=1; \
 	wait $$checks || status=1; \
 	wait $$eco_layout || { status=1; tail -n 30 $(SIGNOFF_LOGS)/eco_layout.log; }; \
-	{ $(MAKE) --no-print-directory eco-starvation; $(MAKE) --no-print-directory eco-flat-timing; } \
+	{ s=0; for target in eco-starvation eco-flat-timing eco-scan; do \
+	    $(MAKE) --no-print-directory $$target || s=1; done; exit $$s; } \
 	  > $(SIGNOFF_LOGS)/eco_checks.log 2>&1 & eco_checks=$$!; \
 	for level in sja_section_eco sja_top_eco; do $(call signoff_level,$$level) || status=1; done; \
 	wait $$eco_checks || status=1; \

@@ -6,7 +6,8 @@ CHECK_TIMEOUT ?= 600
 
 # SCAN SHIFT
 # A netlist other than the level's at CHECK_STAGE is given by NETLIST=path. The top's run
-# takes the partitions' netlists of the same stage.
+# takes the partitions' netlists of the same stage, or the one given by NETLIST_<partition>
+# (the section after the ECO: NETLIST_sja_section=build/eco/sja_section/layout/6_final.v).
 # $(1) level, $(2) partitions that it holds
 define scan_check
 check-scan-$(1): $$(if $$(NETLIST),,$(foreach level,$(1) $(2),$(BUILD)/$(level)/layout/$$(CHECK_STAGE).odb))
@@ -14,7 +15,7 @@ check-scan-$(1): $$(if $$(NETLIST),,$(foreach level,$(1) $(2),$(BUILD)/$(level)/
 	@mkdir -p $(CHECKS)/scan-$(1)
 	@python3 checks/scan_chains.py prepare --level $(1) --platform $(PLATFORM_DIR) --out $(CHECKS)/scan-$(1) \
 	  --netlist $$(or $$(NETLIST),$(BUILD)/$(1)/layout/$$(CHECK_STAGE).v) \
-	  $(foreach level,$(2),--partition $(level)=$(BUILD)/$(level)/layout/$$(CHECK_STAGE).v) \
+	  $(foreach level,$(2),--partition $(level)=$$(or $$(NETLIST_$(level)),$(BUILD)/$(level)/layout/$$(CHECK_STAGE).v)) \
 	  > $(CHECKS)/scan-$(1)/trace.log 2>&1 || { tail -n 5 $(CHECKS)/scan-$(1)/trace.log; exit 1; }
 	@timeout $(CHECK_TIMEOUT) $$(call gate_simulation,$(CHECKS)/scan-$(1)/files.f,scan_shift_tb) \
 	  > $(CHECKS)/scan-$(1)/simulation.log 2>&1; echo $$$$? > $(CHECKS)/scan-$(1)/simulation.status

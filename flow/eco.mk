@@ -158,6 +158,12 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call eco_top_view_rule,$(corner))))
 
 eco-sources: $(ECO_DIR)/sources
 eco-synth: $(ECO_SYNTH)/sja_section.v
+# Scan shift through every chain with the ECO section: the section alone, and the top with
+# the ECO section in all four places.
+eco-scan: $(ECO_LAYOUT)/6_final.v
+	@$(MAKE) --no-print-directory check-scan-sja_section CHECK_STAGE=6_final NETLIST=$(ECO_LAYOUT)/6_final.v
+	@$(MAKE) --no-print-directory check-scan-sja_top CHECK_STAGE=6_final NETLIST_sja_section=$(ECO_LAYOUT)/6_final.v
+
 eco-section: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/reports/6_final.png \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/sja_section_$(corner).lib)
 	@cmp $(BUILD)/sja_section/views/sja_section.lef $(ECO_VIEWS)/sja_section.lef \
@@ -165,4 +171,4 @@ eco-section: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/reports/6_final.png \
 eco-top: $(ECO_TOP)/6_final.gds
 eco: eco-section eco-top $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_VIEWS)/sja_top_$(corner).lib)
 
-.PHONY: eco eco-sources eco-synth eco-section eco-top eco-starvation eco-flat-timing
+.PHONY: eco eco-sources eco-synth eco-section eco-top eco-starvation eco-flat-timing eco-scan
