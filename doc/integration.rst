@@ -374,6 +374,3 @@ Open items
   commit 2823926, record Release sign-off run), and no item is pending.
 - The estimates above stand until the macros have views at every corner and their own
   power figures; flat timing has no noise analysis.
-- The scan chains of the section after the ECO were flushed at the section alone (8
-  chains), not through the top with the ECO section in its four places; the ECO adds and
-  removes no register.

@@ -158,13 +158,19 @@ What failed or went unchecked
 
 - The lock check ran in none of these runs (a clone has no lock folder beside it); it
   runs in CI as ``signoff lock``.
-- ``make signoff`` flushes the scan chains of the frozen layouts only. The ECO section's
-  chains were flushed after the release run, on its final netlist in the working build
-  (byte-equal to the release run's, md5 compared): ``make check-scan-sja_section
-  NETLIST=build/eco/sja_section/layout/6_final.v CHECK_STAGE=6_final`` gave ``PASS scan
-  sja_section: 8 chains, 4382 flops, 547 to 548 a chain, 2 inverting``. The top's chains
-  were not flushed with the ECO section in its four places; the ECO adds and removes no
-  register (the frozen check of the clock tree passed).
+- ``make signoff`` at 2823926 flushed the scan chains of the frozen layouts only. The
+  chains with the ECO section were flushed after the release run by ``make eco-scan``, a
+  target added for it at a later commit, in the working build, whose ECO section netlist is
+  byte-equal to the release run's (md5 compared)::
+
+      PASS scan sja_section: 8 chains, 4382 flops, 547 to 548 a chain, 2 inverting; a walking one and 512 random bits came out of each at its length
+      PASS scan sja_top: 51 chains, 28332 flops, 110 to 661 a chain, 14 inverting; a walking one and 512 random bits came out of each at its length
+
+  The top's check took the ECO section's netlist in all four places; given a missing
+  netlist there, it fails.
+- In ``make signoff`` at 2823926 the exit status of the ECO checks group was that of flat
+  timing alone, so a failing starvation check would not have failed the target. Its log
+  shows ``starvation: PASS`` in this run. The group now fails when any of its checks fails.
 - Macro timing rests on typical-only views (derated by 10%), and ring and register-file
   power on placeholder Liberty plus the specification's figures.
 - The DRC check runs the kit's deck on a sample of windows and leaves the rules that stock
