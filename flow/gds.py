@@ -107,5 +107,8 @@ instances = sum(1 for _ in result.cell(args.top).each_inst())
 print(f"gds: {instances} instances in {args.top}, {result.cells()} cells")
 if errors:
     sys.exit(f"gds: {errors} cells without layout")
-result.write(args.output)
+# No write times in the stream, so that the same layout always gives the same bytes.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(args.output, save_options)
 print(f"gds: wrote {args.output}")
