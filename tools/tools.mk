@@ -2,8 +2,9 @@ THREADS ?= 4
 
 # TOOLS
 SYNTH := gatesyn
-# Every layout stage reads the router's own settings after the design is loaded.
-PNR_SETTINGS := tools/pnr_settings.tcl
+# Every layout stage reads the router's own settings after the design is loaded. A speed grade
+# (GRADE) has a file of its own, which reads the common one.
+PNR_SETTINGS := tools/pnr_settings$(if $(GRADE),_$(GRADE)).tcl
 PNR := PNR_SETTINGS=$(PNR_SETTINGS) laypnr -exit -no_init -threads $(THREADS)
 SIM := poppy
 EQCHECK := eqcheck
