@@ -7,6 +7,10 @@ include tools/tools.mk
 BUILD := build
 LEVELS := sja_section sja_agg sja_top
 PARTITIONS := sja_section sja_agg
+# The functional constraints of every level; a speed grade has a folder of its own.
+CONSTRAINTS := constraints
+# The levels that this build lays out. A speed grade may take a level's layout from release 1.0.
+LAID_OUT := $(LEVELS)
 
 # PDK
 ifeq ($(FLOW_HOME),)
@@ -65,7 +69,7 @@ $(BUILD)/$(1)/synth/$(1).ports.json: $(BUILD)/$(1)/synth/ports.stamp
 	$$(call port_list,$(1),$$@) 2> $$(@D)/ports.log
 
 $(BUILD)/$(1)/synth/$(1).budget.lib: $(BUILD)/$(1)/synth/$(1).ports.json flow/budget_lib.py Makefile
-	python3 flow/budget_lib.py $$< --module $(1) --area $$(OUTLINE_AREA_$(1)) $$(BUDGETS_$(1)) -o $$@
+	python3 flow/budget_lib.py $$< --module $(1) --area $$(OUTLINE_AREA_$(1)) $$(BUDGET_FLAGS) $$(BUDGETS_$(1)) -o $$@
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
@@ -73,11 +77,11 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 define synthesis
 $(BUILD)/$(1)/synth/inputs.stamp: FORCE $(3)
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "$$(SYNTH_SETTINGS) $(2)" $$(RTL_$(1)) constraints/$(1).func.sdc tools/synth.tcl $(3)
+	@flow/content_stamp.sh $$@ "$$(SYNTH_SETTINGS) $(2)" $$(RTL_$(1)) $(CONSTRAINTS)/$(1).func.sdc tools/synth.tcl $(3)
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.stamp
 	@echo "synthesis of $(1), log in $$(@D)/synth.log"
-	@$$(call synthesize,$(1),constraints/$(1).func.sdc,$(2),$(3)) > $$(@D)/synth.log 2>&1 \
+	@$$(call synthesize,$(1),$(CONSTRAINTS)/$(1).func.sdc,$(2),$(3)) > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	@grep -h . $$(@D)/$(1).summary.txt
 
@@ -119,6 +123,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_target,$(level))))
 # LAYOUT
 -include flow/flow.mk
 include flow/eco.mk
+include flow/grade.mk
 include flow/handoff.mk
 include checks/checks.mk
 
@@ -142,6 +147,9 @@ help:
 	@echo "  eco-starvation         the starvation run on the frozen and the ECO design, RTL and netlist"
 	@echo "  eco-flat-timing        flat timing with the ECO section in all four places"
 	@echo "  eco-scan               scan shift through every chain of the ECO section, alone and in the top"
+	@echo "  signoff-g900           the 900 ps grade: layouts, sign-off of every level and the project's checks"
+	@echo "  g900-layout            the 900 ps grade's layouts and views under $(BUILD)/g900"
+	@echo "  g900-checks            scan shift, reset, figures and flat timing of the 900 ps grade"
 	@echo "  handoff                GDS, LEF, Liberty, netlist, SPEF and SDC of every level, with a manifest"
 	@echo "  clean                  remove $(BUILD)"
 	@echo "Levels: $(LEVELS)"

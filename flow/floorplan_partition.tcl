@@ -37,6 +37,10 @@ set stack_height [expr {$south_strip + $bank_rows * $bank_height + ($bank_rows -
 set core_height [expr {ceil($stack_height / $row_height) * $row_height}]
 set core_area [expr {$macro_area + ($cell_area + $scan_growth) / $utilization}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+# A speed grade is laid out in release 1.0's outline: OUTLINE_WIDTH gives that die's width in um.
+if {[info exists ::env(OUTLINE_WIDTH)]} {
+  set core_width [expr {round(($::env(OUTLINE_WIDTH) - 2 * $core_margin) / $site_width) * $site_width}]
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

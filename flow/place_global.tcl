@@ -12,7 +12,10 @@ pad_eco_room
 global_placement -skip_io -density $place_density
 
 # PINS
-place_pins -hor_layers $side_pin_layers -ver_layers $pin_layer
+# A speed grade's pins stand as in release 1.0's layout since the floorplan (PINS_DEF).
+if {![info exists ::env(PINS_DEF)]} {
+  place_pins -hor_layers $side_pin_layers -ver_layers $pin_layer
+}
 
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density

@@ -8,13 +8,17 @@ set partition_order {u_section0 u_section1 u_section2 u_section3 u_agg}
 
 # MACROS
 set macro_masters {fakeregfile_32x46}
-set section_views build/sja_section/views
+set partition_build build
+if {[info exists ::env(PARTITION_BUILD)]} {
+  set partition_build $::env(PARTITION_BUILD)            ;# a speed grade's build folder
+}
+set section_views $partition_build/sja_section/views
 if {[info exists ::env(SECTION_VIEWS)]} {
   set section_views $::env(SECTION_VIEWS)                ;# the section after the ECO
 }
 set partition_views [list \
   [list $section_views/sja_section.lef $section_views/sja_section_%s.lib] \
-  {build/sja_agg/views/sja_agg.lef build/sja_agg/views/sja_agg_%s.lib}]
+  [list $partition_build/sja_agg/views/sja_agg.lef $partition_build/sja_agg/views/sja_agg_%s.lib]]
 set floorplan_style top
 set ring_master fakeregfile_32x46
 set ring_offset 10.8                       ;# from the west edge, room for the lane port registers
@@ -52,3 +56,8 @@ set setup_margin 10
 set hold_margin 2
 set hold_buffer_percent 40
 set fix_hold_margin 5                      ;# hold kept on the extracted wires after routing
+
+# A speed grade's own settings (LEVEL_SETTINGS) follow these.
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+  source $::env(LEVEL_SETTINGS)
+}

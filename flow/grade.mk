@@ -1,0 +1,109 @@
+# SPEED GRADE: 900 PS
+# Release 1.0 (the frozen RTL with the arbiter ECO) at a 900 ps core clock, in the same outlines,
+# with the same pins and pin order. The section is release 1.0's section after the ECO, as laid
+# out, with timing views written from the grade's constraints. The aggregation partition and the
+# top are synthesized and laid out again from the grade's constraints (constraints/g900), in
+# release 1.0's outlines. The grade builds under $(G900) in a make of its own, which takes
+# release 1.0's layouts from $(BUILD); release 1.0 itself is not touched.
+G900 := $(BUILD)/g900
+G900_PERIOD_NS := 0.9
+G900_LEVELS := $(addsuffix _g900,$(LEVELS))
+G900_MAKE = $(MAKE) --no-print-directory GRADE=g900 BUILD=$(G900) RELEASE_BUILD=$(BUILD) \
+  CONSTRAINTS=constraints/g900 LAID_OUT="sja_agg sja_top" THREADS=$(THREADS)
+
+ifeq ($(GRADE),g900)
+# INSIDE THE GRADE'S MAKE
+# The top's synthesis takes budget views at the grade's clock: half a period on each side.
+BUDGET_FLAGS := --period 900 --input-budget 450 --output-budget 450
+BUDGETS_sja_agg := --input-budget-for 'res_*=550' --output-budget-for 'res_*=550'
+
+# Release 1.0's outline of the aggregation partition (DIEAREA 37.098 x 179.820 um); its height
+# follows from the bank stack, which the grade does not change.
+LAYOUT_ENV_sja_agg := OUTLINE_WIDTH=37.098 PINS_DEF=$(RELEASE_BUILD)/sja_agg/layout/6_final.def
+
+# The top reads the grade's partition views.
+LAYOUT_ENV_sja_top := PARTITION_BUILD=$(BUILD) PINS_DEF=$(RELEASE_BUILD)/sja_top/layout/6_final.def \
+  LEVEL_SETTINGS=flow/g900/sja_top.tcl
+LAYOUT_INPUTS_sja_top := flow/g900/sja_top.tcl $(PNR_SETTINGS)
+
+# The section's final layout is release 1.0's after the arbiter ECO.
+G900_SECTION_SOURCE := $(RELEASE_BUILD)/eco/sja_section/layout
+G900_SECTION_FILES := $(addprefix $(BUILD)/sja_section/layout/6_final.,odb def v spef gds)
+$(G900_SECTION_FILES): $(BUILD)/sja_section/layout/6_final.%: $(G900_SECTION_SOURCE)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+section-layout: $(G900_SECTION_FILES)
+# Its views read the cell flavors from its final netlist, as the ECO's views do.
+LAYOUT_NETLIST_sja_section := $(BUILD)/sja_section/layout/6_final.v
+.PHONY: section-layout
+
+else
+# RELEASE 1.0'S MAKE
+# Design descriptions at the grade's clock, from the ECO's copies of the released ones.
+$(G900)/designs/%.json: $(ECO_DIR)/sources flow/grade_design.py constraints/g900/%.func.sdc
+	@mkdir -p $(@D)
+	python3 flow/grade_design.py $(ECO_DIR)/designs/$*.json --period-ns $(G900_PERIOD_NS) \
+	  --sdc constraints/g900/$*.func.sdc -o $@
+G900_DESIGNS := $(foreach level,$(LEVELS),$(G900)/designs/$(level).json)
+
+# LAYOUTS AND VIEWS OF THE GRADE
+# The ECO section comes first; the grade's make then copies it, writes its views, and lays out
+# the aggregation partition and the top.
+g900-layout: eco-section $(G900_DESIGNS)
+	@$(G900_MAKE) section-layout views-sja_section
+	@$(G900_MAKE) gds-sja_agg views-sja_agg final-sja_agg
+	@$(G900_MAKE) gds-sja_top views-sja_top final-sja_top
+	@$(call g900_same_abstracts)
+
+# The grade's abstracts must equal release 1.0's in outline and pins, so that either grade fits
+# the same slot: the LEF of each level, with obstructions left out, is compared.
+define g900_same_abstracts
+for level in sja_section sja_agg sja_top; do \
+  python3 flow/lef_outline.py --compare $(BUILD)/$$level/views/$$level.lef $(G900)/$$level/views/$$level.lef \
+    || exit 1; done
+endef
+
+# EARLY SIGN-OFF OF THE GRADE
+# The grade's constraints against its synthesized netlists, before any layout exists: the
+# section's after the ECO, and the aggregation partition's and the top's from the grade's own
+# synthesis.
+g900-early-sja_section: $(G900)/designs/sja_section.json $(ECO_SYNTH)/sja_section.v
+	$(SIGNOFF) run signoff/sja_section_g900.toml --early $(ECO_SYNTH)/sja_section.v \
+	  --out $(BUILD)/signoff/sja_section_g900.early -j $(THREADS)
+
+g900-early-sja_agg g900-early-sja_top: g900-early-%: $(G900)/designs/%.json
+	@$(G900_MAKE) synth-$*
+	$(SIGNOFF) run signoff/$*_g900.toml --early $(G900)/$*/synth/$*.v --out $(BUILD)/signoff/$*_g900.early -j $(THREADS)
+
+g900-early: g900-early-sja_section g900-early-sja_agg g900-early-sja_top
+
+# THE PROJECT'S CHECKS ON THE GRADE
+# Scan shift through every chain and the floorplan figures on the grade's layouts, the
+# four-state reset check on the RTL with the ECO, and flat timing at the grade's clock (func,
+# from constraints/g900) and in scan shift (whose constraints the grade does not change).
+g900-checks: $(ECO_DIR)/sources
+	@status=0; \
+	for target in check-scan-sja_section check-scan-sja_agg check-scan-sja_top check-figures; do \
+	  $(G900_MAKE) $$target CHECK_STAGE=6_final || status=1; done; \
+	$(MAKE) --no-print-directory check-reset-x RESET_RTL=$(ECO_DIR)/rtl CHECKS=$(G900)/checks || status=1; \
+	$(G900_MAKE) check-flat-timing FLAT_MODES=func FLAT_SDC_DIR=constraints/g900 FLAT_OUT=$(G900)/checks/flat-timing-func \
+	  || status=1; \
+	$(G900_MAKE) check-flat-timing FLAT_MODES=shift FLAT_SDC_DIR=constraints FLAT_OUT=$(G900)/checks/flat-timing-shift \
+	  || status=1; \
+	exit $$status
+
+# SIGN-OFF OF THE GRADE
+# The layouts first; the section and the aggregation partition are signed off, then the top,
+# beside the project's checks. One sign-off runs at a time, and each step runs even when an
+# earlier one failed; the target fails if any did.
+signoff-g900:
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory g900-layout || status=1; \
+	$(MAKE) --no-print-directory g900-checks > $(SIGNOFF_LOGS)/g900_checks.log 2>&1 & checks=$$!; \
+	for level in $(G900_LEVELS); do $(call signoff_level,$$level) || status=1; done; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_LOGS)/g900_checks.log; \
+	exit $$status
+
+.PHONY: g900-layout g900-checks signoff-g900 g900-early g900-early-sja_section g900-early-sja_agg g900-early-sja_top
+endif
