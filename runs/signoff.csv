@@ -14,6 +14,21 @@ sja_agg,setup_slack_ns,0.046717
 sja_agg,synth_cells,10335
 sja_agg,timed_endpoints,17768
 sja_agg,wire_length_um,120478
+sja_agg_g900,bench_cycles,17037
+sja_agg_g900,bench_keys_per_cycle,6.49
+sja_agg_g900,bench_survivor_latency_cycles,13
+sja_agg_g900,cell_area_um2,2451.15
+sja_agg_g900,core_area_um2,6207.09
+sja_agg_g900,die_area_um2,6670.96
+sja_agg_g900,excepted_endpoints,0
+sja_agg_g900,exceptions,2
+sja_agg_g900,hold_slack_ns,0.009933
+sja_agg_g900,period_ns,0.9
+sja_agg_g900,power_mw,68.6529
+sja_agg_g900,setup_slack_ns,0.03766
+sja_agg_g900,synth_cells,10419
+sja_agg_g900,timed_endpoints,17768
+sja_agg_g900,wire_length_um,125519
 sja_section,bench_cycles,15743
 sja_section,bench_keys_per_cycle,6.08
 sja_section,bench_survivor_latency_cycles,13
