@@ -636,7 +636,8 @@ if {[info exists late_gates] || [info exists register_groups]} {
 # within a run, leaf by leaf in the order in which the chain first reaches them. Longer runs
 # save more hold cells but lengthen the scan wires.
 set scan_window 32
-# A scan input may hang behind buffers or inverter pairs that repairs put on the chain.
+# A scan input may hang behind buffers or inverter pairs that repairs put on the chain, clock
+# inverters among them (placement repair used a CKINVDC cell on a chain at the 900 ps grade).
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
@@ -645,7 +646,7 @@ proc scan_successor {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
       set found [scan_successor [[$inst findITerm Y] getNet]]
       if {$found ne ""} {
         return $found

@@ -32,7 +32,11 @@ G900_SECTION_FILES := $(addprefix $(BUILD)/sja_section/layout/6_final.,odb def v
 $(G900_SECTION_FILES): $(BUILD)/sja_section/layout/6_final.%: $(G900_SECTION_SOURCE)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
-section-layout: $(G900_SECTION_FILES)
+# The floorplan figures read the floorplan too, which the ECO took from the frozen section.
+$(BUILD)/sja_section/layout/2_floorplan.def: $(RELEASE_BUILD)/sja_section/layout/2_floorplan.def
+	@mkdir -p $(@D)
+	cp $< $@
+section-layout: $(G900_SECTION_FILES) $(BUILD)/sja_section/layout/2_floorplan.def
 # Its views read the cell flavors from its final netlist, as the ECO's views do.
 LAYOUT_NETLIST_sja_section := $(BUILD)/sja_section/layout/6_final.v
 .PHONY: section-layout
