@@ -1,8 +1,8 @@
 #!/bin/bash
 # Landing checks: each step passes or fails on its own, and the last line counts them.
 # Independent groups run side by side with pinned thread counts: the three function levels
-# at 3 cores each, the section after the ECO at 2, and the section's placement with the early
-# checks at 4.
+# at 3 cores each, the section after the ECO and then the 900 ps grade's early checks at 2,
+# and the section's placement with the early checks at 4.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,11 +33,14 @@ for level in sja_section sja_agg sja_top; do
     --out "build/signoff/$level.function" -j 3 &
 done
 
-# FUNCTION OF THE SECTION AFTER THE ECO
+# FUNCTION OF THE SECTION AFTER THE ECO, THEN EARLY SIGN-OFF OF THE 900 PS GRADE
 {
   step eco-sources make eco-sources
   step function-sja_section_eco signoff run signoff/sja_section_eco.toml \
     --only design,bench,coverage,mutants --out build/signoff/sja_section_eco.function -j 2
+  step early-sja_section_g900 make g900-early-sja_section THREADS=2
+  step early-sja_agg_g900 make g900-early-sja_agg THREADS=2
+  step early-sja_top_g900 make g900-early-sja_top THREADS=2
 } &
 
 # SECTION THROUGH GLOBAL PLACEMENT, AND EARLY SIGN-OFF OF EVERY LEVEL
@@ -68,4 +71,4 @@ for status in "$out"/status/*; do
 done
 echo "failed steps: $(grep -l '^FAIL' "$out"/status/* 2>/dev/null | xargs -r -n1 basename | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
