@@ -76,7 +76,7 @@ $(ECO_LAYOUT)/5_2_fix.odb: $(ECO_LAYOUT)/5_2_fix.odb.stamp
 $(eval $(call eco_stamp,$(ECO_LAYOUT)/6_final.odb,$(ECO_LAYOUT)/5_2_fix.odb flow/finish.tcl flow/common.tcl))
 $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef &: \
   $(ECO_LAYOUT)/6_final.odb.stamp
-	$(call eco_step,6_final,$(FROZEN_SECTION)/6_final.v,$(PNR) flow/finish.tcl)
+	$(call eco_step,6_final,$(FROZEN_SECTION)/6_final.v,FINISH_FROM=5_2_fix $(PNR) flow/finish.tcl)
 	@grep -E '^(timing|final):' $(ECO_LAYOUT)/logs/6_final.log
 
 $(eval $(call eco_stamp,$(ECO_LAYOUT)/6_final.gds,$(ECO_LAYOUT)/6_final.def flow/gds.py))

@@ -102,12 +102,12 @@ $$($(1)_layout)/5_2_fix.odb : $$($(1)_layout)/5_2_fix.odb.stamp
 	$$(call layout_step,$(1),5_2_fix,$$(CORNER_LIBS) $$(PNR) flow/route_fix.tcl)
 	@grep -E '^(timing|route|route fix):' $$($(1)_layout)/logs/5_2_fix.log
 
-$$($(1)_layout)/6_final.odb.stamp: FORCE $$($(1)_layout)/5_2_fix.odb flow/finish.tcl flow/common.tcl flow/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc
+$$($(1)_layout)/6_final.odb.stamp: FORCE $$($(1)_layout)/$(or $(FINISH_FROM_$(1)),5_2_fix).odb flow/finish.tcl flow/common.tcl flow/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc
 	@mkdir -p $$(@D)
-	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/5_2_fix.odb flow/finish.tcl flow/common.tcl flow/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc $$(LAYOUT_INPUTS_$(1))
+	@flow/content_stamp.sh $$@ "" $$($(1)_layout)/$(or $(FINISH_FROM_$(1)),5_2_fix).odb flow/finish.tcl flow/common.tcl flow/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc $$(LAYOUT_INPUTS_$(1))
 
 $$($(1)_layout)/6_final.odb $$($(1)_layout)/6_final.def $$($(1)_layout)/6_final.v $$($(1)_layout)/6_final.spef &: $$($(1)_layout)/6_final.odb.stamp
-	$$(call layout_step,$(1),6_final,$$(CORNER_LIBS) $$(PNR) flow/finish.tcl)
+	$$(call layout_step,$(1),6_final,$$(CORNER_LIBS) FINISH_FROM=$(or $(FINISH_FROM_$(1)),5_2_fix) $$(PNR) flow/finish.tcl)
 	@grep -E '^(timing|final):' $$($(1)_layout)/logs/6_final.log
 
 $$($(1)_layout)/6_final.gds.stamp: FORCE $$($(1)_layout)/6_final.def flow/gds.py flow/common.tcl flow/$(1).tcl $(CONSTRAINTS)/$(1).func.sdc $(2)

@@ -9,7 +9,7 @@ G900 := $(BUILD)/g900
 G900_PERIOD_NS := 0.9
 G900_LEVELS := $(addsuffix _g900,$(LEVELS))
 G900_MAKE = $(MAKE) --no-print-directory GRADE=g900 BUILD=$(G900) RELEASE_BUILD=$(BUILD) \
-  CONSTRAINTS=constraints/g900 LAID_OUT="sja_agg sja_top" THREADS=$(THREADS)
+  CONSTRAINTS=constraints/g900 LAID_OUT="sja_agg sja_top" FINISH_FROM_sja_top=5_3_hold THREADS=$(THREADS)
 
 ifeq ($(GRADE),g900)
 # INSIDE THE GRADE'S MAKE
@@ -40,6 +40,20 @@ section-layout: $(G900_SECTION_FILES) $(BUILD)/sja_section/layout/2_floorplan.de
 # Its views read the cell flavors from its final netlist, as the ECO's views do.
 LAYOUT_NETLIST_sja_section := $(BUILD)/sja_section/layout/6_final.v
 .PHONY: section-layout
+
+# HOLD ECO AT THE TOP
+# The routed top takes hold buffers where sign-off's single-corner reading finds hold short
+# (flow/hold_eco.tcl), and the final stage finishes 5_3_hold in place of 5_2_fix.
+HOLD_ECO_INPUTS := $(sja_top_layout)/5_2_fix.odb flow/hold_eco.tcl flow/common.tcl flow/sja_top.tcl \
+  $(CONSTRAINTS)/sja_top.func.sdc $(LAYOUT_INPUTS_sja_top)
+$(sja_top_layout)/5_3_hold.odb.stamp: FORCE $(HOLD_ECO_INPUTS)
+	@flow/content_stamp.sh $@ "" $(HOLD_ECO_INPUTS)
+
+$(sja_top_layout)/5_3_hold.odb: $(sja_top_layout)/5_3_hold.odb.stamp
+	$(call layout_step,sja_top,5_3_hold_list,$(CORNER_LIBS) HOLD_ECO_STEP=list $(PNR) flow/hold_eco.tcl)
+	@grep '^hold eco:' $(sja_top_layout)/logs/5_3_hold_list.log
+	$(call layout_step,sja_top,5_3_hold,$(CORNER_LIBS) HOLD_ECO_STEP=fix $(PNR) flow/hold_eco.tcl)
+	@grep -E '^(hold eco|route|timing):' $(sja_top_layout)/logs/5_3_hold.log
 
 else
 # RELEASE 1.0'S MAKE

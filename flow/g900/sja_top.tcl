@@ -35,3 +35,10 @@ set port_buffer BUFx4_ASAP7_75t_SL
 # lane_valid drives the eight gate enables of its lane, its write pointer and its input
 # register: a buffer of eight times the drive reaches them without a second stage.
 set port_buffers {lane_valid* BUFx8_ASAP7_75t_SL}
+
+# HOLD ECO
+# After routing, endpoints under 3 ps of hold at the fast corner alone, as sign-off reads it,
+# get an SLVT buffer in front of them where setup at the slow corner keeps 20 ps.
+set hold_eco_margin 3.0
+set hold_eco_buffer BUFx2_ASAP7_75t_SL
+set hold_eco_setup_floor 20.0
