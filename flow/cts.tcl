@@ -217,9 +217,9 @@ if {[dict size $partition_clock_pins]} {
 # CLOCK GROUPS AT THE PORTS
 # Levels that name them move two kinds of sinks off the tree as built; others are not changed.
 # - late_gates (patterns of instance names): a clock gate whose enable comes from a port late in
-#   the cycle drives its registers itself, without a tree of its own below it, as the stronger
-#   late_gate_master. It is then clocked later by what its own tree took, and its enable gains
-#   that time. Its registers are set late_gate_offset ps from the mean register arrival.
+#   the cycle drives its registers itself, or through one late_gate_buffer, without a tree of
+#   its own below it, as late_gate_master. It is then clocked later by what its own tree took,
+#   and its enable gains that time. Its registers are set late_gate_offset ps from the mean.
 # - register_groups (triples of patterns, group pattern and offset): registers set that many ps
 #   from the mean register arrival, such as registers that take a port straight from its pin,
 #   which hold from a zero minimum input delay wants early, or registers behind logic from a
@@ -271,9 +271,19 @@ proc mean_rise_arrival {iterms} {
 
 proc gate_loads {gate} {
   set loads {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
     }
   }
   return $loads
@@ -443,6 +453,21 @@ if {[info exists late_gates] || [info exists register_groups]} {
       $gate swapMaster [$db findMaster $late_gate_master]
       $gate setPlacementStatus PLACED
       $gate setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+      # A gate too weak for sharp edges at all its registers drives them through one clock
+      # buffer (late_gate_buffer) at their centre.
+      if {[info exists late_gate_buffer]} {
+        insert_buffer -buffer_cell $late_gate_buffer -net [get_nets [$gated_net getName]] \
+          -location [list [microns [expr {$sum_x / [llength $sinks]}]] [microns [expr {$sum_y / [llength $sinks]}]]] \
+          -buffer_name clkbuf_gated -net_name clknet_gated
+        foreach net [list [[$gate findITerm GCLK] getNet]] {
+          $net setSigType CLOCK
+          foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+              [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+            }
+          }
+        }
+      }
     }
   }
 

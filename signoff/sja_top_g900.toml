@@ -109,6 +109,15 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The lanes' payload and valid input registers take their pins with no logic between, and are
+# clocked 25 ps ahead of the top's mean register arrival at SS (flow/g900/sja_top.tcl): with a
+# zero minimum input delay and 5% of derate on either clock path, hold there then needs no
+# delay cells, whose slow-corner delay the 250 ps between the lane budget and the period
+# can't carry. Their spread about that aim takes a few of them past 5% of the period.
+[[timing.offset]]
+name = ["g_lane*.u_lane.input_payload*", "g_lane*.u_lane.input_valid*"]
+reason = "lane input registers clocked ahead of the mean on purpose, for hold from a zero minimum input delay without delay cells"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

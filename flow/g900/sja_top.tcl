@@ -4,9 +4,10 @@
 # CLOCK TREE
 # The key queue's entry gates take their enable from lane_valid, which arrives 650 ps after the
 # mean clock arrival, and a gate that sits high in the tree leaves its enable no time at 900 ps.
-# Each gate drives its 35 registers itself, as the SLVT gate of five times the drive (the DC
-# gates switch faster but want 30 ps more setup on the enable), and the eight gates of a lane
-# share one feed. Their registers take lane_key straight from the pins, so they stand 12 ps
+# Each gate, the SLVT gate of five times the drive (the DC gates switch faster but want 30 ps
+# more setup on the enable), drives its 35 registers through one clock buffer, which keeps their
+# clock edges within the 60 ps slew limit at TT (the gate alone gave 80 ps), and the eight gates
+# of a lane share one feed. Their registers take lane_key straight from the pins, so they stand 12 ps
 # ahead of the mean register arrival: at the slow corner, 5% of derate on either clock path of
 # about 320 ps leaves hold from a zero minimum input delay some 30 ps short at the mean, and a
 # delay cell's slow-corner delay takes more than that from setup. A gate whose registers come
@@ -14,6 +15,7 @@
 set late_gates {g_lane*.u_lane.g_entry*.u_gate.u_cell}
 set late_gate_group {^(g_lane[^.]*)\.}
 set late_gate_master ICGx5_ASAP7_75t_SL
+set late_gate_buffer BUFx12f_ASAP7_75t_L
 set late_gate_offset -12.0
 
 # The lane input registers take lane_payload and lane_valid straight from the pins, and stand
