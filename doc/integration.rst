@@ -317,6 +317,45 @@ The result stream runs from the aggregation partition's output registers to the 
 pins with no register between, so the partition keeps 350 ps, and the top's 450 ps port
 budget and the strip wire take the other 650 ps.
 
+The 900 ps grade
+----------------
+
+The 900 ps grade is the same unit at a 900 ps core clock, for the same slot: its abstracts
+equal release 1.0's in outline, pins, pin order and pin shapes (``flow/lef_outline.py``,
+record The 900 ps grade: first timing, fixes and sign-off). What differs:
+
+- The section is release 1.0's section after the ECO, as laid out, with timing views written
+  from the grade's constraints (``constraints/g900``). The aggregation partition and the top
+  are synthesized and laid out again in release 1.0's outlines, with release 1.0's pins
+  placed from its layouts, so their netlists, SPEF and GDS are new.
+- Every partition port takes 450 ps outside in func, and the aggregation partition's result
+  stream 550 ps (the top's 450 ps port budget and 100 ps of strip wire). The top's own budgets
+  are release 1.0's, and the reset and crossing bounds are one period, 900 ps. The shift
+  mode is release 1.0's.
+- At the top, each key-queue entry's clock gate, ``ICGx5_ASAP7_75t_SL``, drives its registers
+  through one ``BUFx12f_ASAP7_75t_L`` with no tree of its own, the entries stand 12 ps and the
+  lanes' payload and valid input registers 25 ps ahead of the top's mean register arrival at
+  SS (the latter listed under ``[[timing.offset]]``), and ``lane_valid`` has a
+  ``BUFx8_ASAP7_75t_SL`` port buffer (specification, section Clocks and resets). The
+  aggregation partition's registers run about 96 ps behind the top's mean.
+
+Insertion delays of the grade's views (ps, as above):
+
+=====================  ============  ===============  =============  =============
+View                   Clock         Slow, min / max  Typical        Fast
+=====================  ============  ===============  =============  =============
+``sja_section``        ``clk``       130.9 / 159.2    96.8 / 122.6   77.7 / 102.5
+``sja_agg``            ``clk``       172.6 / 230.0    128.4 / 181.0  103.3 / 154.1
+``sja_top``            ``clk``       210.4 / 364.9    165.8 / 285.6  141.3 / 241.2
+``sja_top``            ``ring_clk``  84.5 / 98.5      61.6 / 70.9    48.8 / 57.9
+=====================  ============  ===============  =============  =============
+
+The grade is not signed off: the entry clock-gate enables behind ``lane_valid`` miss setup by
+up to 12.8 ps at SS at the top (21.9 ps in flat timing, where ``lane_key`` and
+``lane_payload`` paths also miss by up to 5.7 and 3.6 ps), and the locked testbench's
+``ring_reset`` run fails at 0.9 ns. Each stands in ``signoff/pending`` with its cause, and the
+README gives the figures.
+
 Hand-off set
 ------------
 

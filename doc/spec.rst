@@ -153,6 +153,24 @@ ends at a clock-gate enable in the survivor steering, and the worst hold path ou
 a result port. The ECO changes neither ``u_agg`` nor the top, so these margins stand after
 it.
 
+The 900 ps grade keeps this structure with three changes at the top's lane ports, where
+the lanes' 650 ps budget leaves 250 ps of a 900 ps cycle inside the unit (record The 900 ps
+grade: first timing, fixes and sign-off):
+
+- Each key-queue entry's clock gate, an SLVT gate of five times the drive, drives its 35
+  registers through one clock buffer, with no tree of its own below it, so that the gate is
+  clocked later by what that tree took; the eight gates of a lane share one feed.
+- Registers that take a lane pin with no logic between (the eight entries and the payload
+  and valid input registers of a lane) stand ahead of the top's mean register arrival, the
+  entries by 12 ps and the input registers by 25 ps at SS, and the write pointer, behind
+  its increment, at the mean. With a zero minimum input delay and 5% of derate on either
+  clock path, hold needs no delay cells there even at SS.
+- The feeds of these groups tap the tree where it passes, through at most two clock buffers,
+  and are set against both corners, since a chain of long wires keeps its SS delay at FF.
+
+The partitions are fed as above; the aggregation partition's registers run about 96 ps
+behind the top's mean at SS in the grade's layout.
+
 Scan
 ----
 
@@ -341,6 +359,16 @@ pointer increment and the clock-gate enables behind ``lane_valid`` leave it 3.4 
 All of these paths lie in the top, so the section ECO, which keeps the top's netlist,
 placement and wires, leaves them as they are. Flat timing after the ECO gives +12.0 ps on
 the same payload path (record Arbiter ECO on the signed-off section).
+
+At the 900 ps grade every partition port takes half of the faster period, 450 ps of input
+and 450 ps of output delay, in func. The result stream keeps the top's 450 ps port budget and
+100 ps for the strip wire, so the aggregation partition's result pins take 550 ps outside
+and keep 350 ps, as at 1.0 GHz: in release 1.0's layout the wire from the ``res_ready`` pin
+to the partition took about 70 ps at SS. The top's own port budgets do not change (650 ps on
+the lanes, 450 ps on the result stream, 4 ns on the ring), nor do the scan budgets and the
+shift mode. The lane paths then keep 250 ps inside the unit, and the entry clock-gate
+enables behind ``lane_valid`` miss it by up to 12.8 ps at SS in the grade's top (record The
+900 ps grade: first timing, fixes and sign-off, section Fixes, each at its cause).
 
 Power
 -----

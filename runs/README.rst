@@ -187,6 +187,17 @@ synthesized standard cells of the level.
      - 0 at every level
      - 28,444 / 10,335 / 25,034; 28,385 after the ECO
      - 70.5% / 76.7% with macros / n/a
+   * - `900 ps grade <g900_c9be49e.rst>`_
+     - c9be49e, working build
+     - section / agg / top at 900 ps; flat
+     - SIGNOFF OPEN at every level: the lane gate enables and the locked bench's ring_reset run
+     - +150.1 / +37.7 / -12.8; flat -21.9
+     - top -175.2
+     - +10.4 / +9.9 / +7.0 at FF; flat +7.0
+     - n/a
+     - 0 / 0 / 0
+     - 28,385 (the ECO section) / 10,419 / 24,741
+     - unchanged outlines; agg 61.9% at the end
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all

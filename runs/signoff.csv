@@ -59,6 +59,21 @@ sja_section_eco,setup_slack_ns,0.250073
 sja_section_eco,synth_cells,28385
 sja_section_eco,timed_endpoints,19084
 sja_section_eco,wire_length_um,189667
+sja_section_g900,bench_cycles,17037
+sja_section_g900,bench_keys_per_cycle,6.49
+sja_section_g900,bench_survivor_latency_cycles,13
+sja_section_g900,cell_area_um2,4429.42
+sja_section_g900,core_area_um2,14296.8
+sja_section_g900,die_area_um2,14860.7
+sja_section_g900,excepted_endpoints,0
+sja_section_g900,exceptions,2
+sja_section_g900,hold_slack_ns,0.010445
+sja_section_g900,period_ns,0.9
+sja_section_g900,power_mw,59.9691
+sja_section_g900,setup_slack_ns,0.150073
+sja_section_g900,synth_cells,28385
+sja_section_g900,timed_endpoints,19084
+sja_section_g900,wire_length_um,189667
 sja_top,bench_cycles,15743
 sja_top,bench_keys_per_cycle,6.08
 sja_top,bench_survivor_latency_cycles,13
@@ -91,3 +106,19 @@ sja_top_eco,setup_slack_ns,0.022433
 sja_top_eco,synth_cells,25034
 sja_top_eco,timed_endpoints,31532
 sja_top_eco,wire_length_um,639157
+sja_top_g900,bench_cycles,17037
+sja_top_g900,bench_keys_per_cycle,6.49
+sja_top_g900,bench_survivor_latency_cycles,13
+sja_top_g900,cell_area_um2,5547.43
+sja_top_g900,core_area_um2,112459
+sja_top_g900,die_area_um2,114008
+sja_top_g900,excepted_endpoints,300
+sja_top_g900,exceptions,16
+sja_top_g900,hold_slack_ns,0.00697
+sja_top_g900,max_delays_ns,10.9
+sja_top_g900,period_ns,0.9
+sja_top_g900,power_mw,380.719
+sja_top_g900,setup_slack_ns,-0.012814
+sja_top_g900,synth_cells,24741
+sja_top_g900,timed_endpoints,31532
+sja_top_g900,wire_length_um,638158
