@@ -65,9 +65,11 @@ $(G900)/designs/%.json: $(ECO_DIR)/sources flow/grade_design.py constraints/g900
 G900_DESIGNS := $(foreach level,$(LEVELS),$(G900)/designs/$(level).json)
 
 # LAYOUTS AND VIEWS OF THE GRADE
-# The ECO section comes first; the grade's make then copies it, writes its views, and lays out
-# the aggregation partition and the top.
-g900-layout: eco-section $(G900_DESIGNS)
+# Release 1.0's layouts and views come first: the ECO section, which the grade takes, and the
+# aggregation partition and the top, whose outlines, pins and abstracts the grade keeps. The
+# grade's make then copies the section, writes its views, and lays out the aggregation
+# partition and the top.
+g900-layout: eco-section views-sja_section views-sja_agg views-sja_top $(G900_DESIGNS)
 	@$(G900_MAKE) section-layout views-sja_section
 	@$(G900_MAKE) gds-sja_agg views-sja_agg final-sja_agg
 	@$(G900_MAKE) gds-sja_top views-sja_top final-sja_top
