@@ -165,7 +165,7 @@ eco-scan: $(ECO_LAYOUT)/6_final.v
 	@$(MAKE) --no-print-directory check-scan-sja_top CHECK_STAGE=6_final NETLIST_sja_section=$(ECO_LAYOUT)/6_final.v
 
 eco-section: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/reports/6_final.png \
-  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/sja_section_$(corner).lib)
+  $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/sja_section_$(corner).lib) $(BUILD)/sja_section/views/sja_section.lef
 	@cmp $(BUILD)/sja_section/views/sja_section.lef $(ECO_VIEWS)/sja_section.lef \
 	  && echo "eco: the section's abstract after the ECO equals the frozen one (outline, pins and obstructions)"
 eco-top: $(ECO_TOP)/6_final.gds
