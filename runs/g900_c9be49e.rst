@@ -306,6 +306,44 @@ times::
     f21d85a87cfbe15e5623a30bea41e8f3  build/eco/sja_top/views/sja_top.lef
     e7a4b1cf8b990b960b135fbd12d7a29d  build/eco/sja_section/synth/sja_section.v
 
+Rebuilding the grade from a clean checkout
+------------------------------------------
+
+A clean clone at commit 5b2e315 (which adds to c9be49e documents, a prerequisite of ``make
+g900-layout`` on release 1.0's views and one of ``make eco-section`` on the frozen
+section's abstract, which the clean clone first stopped on) ran ``make g900-layout
+THREADS=8`` from an empty build folder. Every grade file below, and each of release 1.0's
+databases, netlists, SPEF and views that it built on the way (17 files), came out byte-equal
+to the working build's (md5 compared). The grade's files as signed off::
+
+    820898852848dd6bf9f2b70ec43eca72  build/g900/sja_agg/layout/6_final.odb
+    d4c6e93b39ad5a527a8e994bc19c46db  build/g900/sja_section/layout/6_final.odb
+    02d58bafe6c7558b16eaf489036abc62  build/g900/sja_top/layout/6_final.odb
+    d73a79795ddebd76e1d1e999055a44e3  build/g900/sja_agg/layout/6_final.def
+    e9eb169459eb116910c83485c285b40e  build/g900/sja_section/layout/6_final.def
+    63e299c8866871da4ee4d5dab97eb474  build/g900/sja_top/layout/6_final.def
+    f8c739095482f5bf568a7523741ea307  build/g900/sja_agg/layout/6_final.v
+    0f8fd94e2303bc16d12f8f232a254135  build/g900/sja_section/layout/6_final.v
+    bff67472ac0ba05039363d588409b42f  build/g900/sja_top/layout/6_final.v
+    50bdcfc3d74a03652f82a3d3188f9efc  build/g900/sja_agg/layout/6_final.spef
+    4d20b77e961c69a27f776e425c237be0  build/g900/sja_section/layout/6_final.spef
+    5b5a574b0d89971650c95322aa568e88  build/g900/sja_top/layout/6_final.spef
+    e701dd2285500a6d4823681b0f3f1782  build/g900/sja_agg/layout/6_final.gds
+    79452fab4bb99565818561f199f58a45  build/g900/sja_section/layout/6_final.gds
+    16a00fa24215ddd1fcea1e5928f5afdb  build/g900/sja_top/layout/6_final.gds
+    2484ba56df7f750aea825fc148677bf0  build/g900/sja_agg/views/sja_agg_fast.lib
+    305556da3a75a357cc1078c9bf0254fe  build/g900/sja_agg/views/sja_agg_slow.lib
+    9bb8725ac2c7af194b1ebcee15a04ef6  build/g900/sja_agg/views/sja_agg_typical.lib
+    11b3cb8880aa40a238e185bcf55d9039  build/g900/sja_section/views/sja_section_fast.lib
+    7722f3b0439b07938fa249ea852d352e  build/g900/sja_section/views/sja_section_slow.lib
+    8774fdf519f6f2c092e1e03bfe4bf5e4  build/g900/sja_section/views/sja_section_typical.lib
+    471dd87e5caa98031d567b5232ca052b  build/g900/sja_top/views/sja_top_fast.lib
+    edf1c1757f1c49199ac562b23dd2acbd  build/g900/sja_top/views/sja_top_slow.lib
+    fe0398e35e0a6630317a6eefdc2faa95  build/g900/sja_top/views/sja_top_typical.lib
+    e94bfb3d4167401a88e3416d0dba2911  build/g900/sja_agg/views/sja_agg.lef
+    01453a6f92d784572bf11506a8a49224  build/g900/sja_section/views/sja_section.lef
+    f21d85a87cfbe15e5623a30bea41e8f3  build/g900/sja_top/views/sja_top.lef
+
 Open items
 ----------
 
