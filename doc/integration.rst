@@ -11,7 +11,8 @@ against their budgets and clock latencies.
 
 These notes describe the layouts of the release run (``make signoff`` from a clean checkout
 at commit 2823926, record Release sign-off run), which are byte for byte those of the
-earlier closing and ECO runs. The section that chip integration takes is the one after the arbiter ECO, whose abstract
+earlier closing and ECO runs, and of release 1.1's release run at commit 1fb37e6 (record
+Release 1.1: the release run at commit 1fb37e6), which also built the 900 ps grade. The section that chip integration takes is the one after the arbiter ECO, whose abstract
 equals the frozen one byte for byte. Pin positions are taken from the abstracts
 (``sja_top.lef``, ``sja_section.lef``, ``sja_agg.lef``), and outlines from the floorplan
 reports that ``flow/floorplan_top.tcl`` and ``flow/floorplan_partition.tcl`` write.
@@ -322,7 +323,8 @@ The 900 ps grade
 
 The 900 ps grade is the same unit at a 900 ps core clock, for the same slot: its abstracts
 equal release 1.0's in outline, pins, pin order and pin shapes (``flow/lef_outline.py``,
-record The 900 ps grade: first timing, fixes and sign-off). What differs:
+record The 900 ps grade: first timing, fixes and sign-off). Its layouts and views are
+those of release 1.1's release run at commit 1fb37e6. What differs:
 
 - The section is release 1.0's section after the ECO, as laid out, with timing views written
   from the grade's constraints (``constraints/g900``). The aggregation partition and the top

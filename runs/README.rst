@@ -198,6 +198,18 @@ synthesized standard cells of the level.
      - 0 / 0 / 0
      - 28,385 (the ECO section) / 10,419 / 24,741
      - unchanged outlines; agg 61.9% at the end
+   * - `Release 1.1 run <release11_1fb37e6.rst>`_
+     - 1fb37e6, clean checkout
+     - release 1.0 (every level, frozen and after the ECO; flat) and the 900 ps grade
+     - release 1.0: SIGNOFF PASS at every level, files byte-equal; grade: SIGNOFF OPEN at
+       every level, flat timing fails
+     - release 1.0 as in the row above; grade +150.1 / +37.7 / -12.8, flat -21.9
+     - grade top -175.2
+     - release 1.0 as above; grade +10.4 / +9.9 / +7.0 at FF, flat +7.0
+     - n/a
+     - 0 at every level
+     - release 1.0 as above; grade 28,385 / 10,419 / 24,741
+     - unchanged outlines
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all

@@ -28,7 +28,9 @@ with ``THREADS=8`` for every layout:
 - the early checks of the grade as CI runs them: ``make g900-early-<level>``.
 
 The release run that the grade's hand-off needs, one clean checkout at one commit running
-``make signoff`` and ``make signoff-g900``, has not been made; see Open items.
+``make signoff`` and ``make signoff-g900``, had not been made at that commit; it was made
+later, at commit 1fb37e6 (record Release 1.1: the release run at commit 1fb37e6), and gave
+the grade's figures below again, with every file listed here byte-equal.
 
 First timing of release 1.0's layouts at 900 ps
 ------------------------------------------------
@@ -94,7 +96,7 @@ were tried, in thirteen layouts, each judged from the routed layout's slack at S
 2   as 1, ICGx5 SLVT gates, one feed per lane, registers 25 ps  -54.7         -6,337     166 input, 163 entry, 64 gates, 15 pointers
     before the mean, SLVT port buffers
 3   groups of port registers fed against the mean (input        -45.2         -7,497     537 entry, 44 input, 33 gates, 16 pointers
-    registers -15, pointers +15, entries -10) with trim buffers
+    registers -15, pointers +15, entries -10), trim buffers
 4   as 3 with negative hold margins at the tree and global      -113.1        -3,026     setup repair taken back for costing hold:
     route                                                                                 the strip buses
 5   hold margins back; entries -20, inputs -25, pointers 0;     -80.0         -1,935     56 gates, 16 entry, 10 pointers, 8 input
@@ -356,7 +358,8 @@ Open items
   at 1.0 ns and fails at 0.95 and 0.9 ns), so bench, gate-level runs, coverage and mutants
   stay open at every grade level, listed in ``signoff/pending``.
 - The release run of release 1.1 (one clean checkout running ``make signoff`` and ``make
-  signoff-g900``) has not been made, nor the hand-off set from it. ``make handoff`` in the
+  signoff-g900``) had not been made here, nor the hand-off set from it; both were made at
+  commit 1fb37e6 (record Release 1.1: the release run at commit 1fb37e6). ``make handoff`` in the
   working build (at the run-11 layouts) collected the grade's 36 files into ``g900/`` and
   failed on release 1.0's flat timing reports, which that build did not hold.
 - As for release 1.0: macro timing and power rest on typical-only views and placeholder
