@@ -137,3 +137,10 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset: asynchronous assertion, release through a two-stage synchronizer on ring_clk"
+
+# FAULTS
+# The ring_reset run must fail when the lanes take no row while the ring is in reset.
+[[fault]]
+name = "ring_reset_lanes_held"
+patch = "tests/faults/ring_reset_lanes_held.patch"
+fails = "bench:run/test=ring_reset"

@@ -164,3 +164,12 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset: asynchronous assertion, release through a two-stage synchronizer on ring_clk"
+
+# FAULTS
+# The ring_reset run must fail when the lanes take no row while the ring is in reset. The
+# grade's bench is the copy under build/eco, so the patched testbench is copied there again.
+[[fault]]
+name = "ring_reset_lanes_held"
+patch = "tests/faults/ring_reset_lanes_held.patch"
+build = "make build/eco/sources"
+fails = "bench:run/test=ring_reset"

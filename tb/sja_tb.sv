@@ -1498,6 +1498,9 @@ module sja_tb;
     logic [31:0] value;
     logic [31:0] keys [$];
     int          accepted_before;
+    int          accepted_in_reset;
+    int          streamed;
+    bit          streaming;
     watchdog_cycles = 80000;
     model.steerable_seeds(random_word());
     start_unit();
@@ -1509,54 +1512,77 @@ module sja_tb;
     end
     wait_sent();
     set_mode(MODE_PROBE);
-    for (int row = 0; row < 3000; row++) send_probe(row % LANES, keys[(row * 3) % 64], 14'(row % 150), random_word());
-    monitor.set_ready(1, 70);
-    wait_cycles(100);
 
-    // Ring reset in the middle of a frame while the core runs. Then a frame arrives around the
-    // reset's end, its header before, at or after the release, with a data word that reads as
-    // a MODE write; the next frame after an idle cycle is taken.
-    ring.tolerate_loss = 1'b1;
-    for (int offset = -1; offset <= 2; offset++) begin
-      logic [31:0] back_header;
-      logic [31:0] back_data;
-      bit          arrived;
-      fork
-        ring.send_frame(header(4'd0, 1'b0, RING_UNTAKEN, REG_ROWS_IN), '0);
-        begin
-          repeat (2) @(negedge ring_clk);
-          #(2.1ns);
-          ring_rst_n = 1'b0;
+    // The lanes stream rows until the last ring reset below has ended. A fixed row count would
+    // run dry early at a faster core clock, because the rows taken while the ring resets depend
+    // on the ratio of the two clocks.
+    streamed = 0;
+    streaming = 1'b1;
+    fork
+      begin
+        while (streaming) begin
+          while (sender.pending_rows() < 8 * LANES) begin
+            send_probe(streamed % LANES, keys[(streamed * 3) % 64], 14'(streamed % 150), random_word());
+            streamed++;
+          end
+          @(negedge clk);
         end
-      join
-      accepted_before = sender.accepted.size();
-      ring.idle_cycles(3 + offset);
-      ring.forget_returns();
-      fork
-        begin
-          if (offset == 2) ring.idle_cycles(1);
-          ring.send_frame(header(4'd0, 1'b0, RING_UNTAKEN, seed_address(0, 1)), header(4'd0, 1'b1, RING_UNTAKEN, REG_MODE));
-        end
-        begin
-          if (offset < 0) @(negedge ring_clk);
-          if (offset < 1) @(negedge ring_clk);
-          ring_rst_n = 1'b1;
-        end
-      join
-      if (sender.accepted.size() == accepted_before) fail("no row was accepted while the ring was in reset");
-      ring.idle_cycles(2);
-      ring.send_frame(header(4'd0, 1'b0, RING_UNTAKEN, REG_NODE_STATUS), '0);
-      ring.idle_cycles(3);
-      while (ring.returned_header.size() > 1) begin
-        ring.collect(back_header, back_data, arrived);
-        if (back_header[26:25] != RING_UNTAKEN)
-          fail($sformatf("frame at the end of ring reset (offset %0d) came back as %h", offset, back_header));
       end
-      ring.collect(back_header, back_data, arrived);
-      if (!arrived || back_header[15:0] != REG_NODE_STATUS || back_header[26:25] != RING_DONE)
-        fail($sformatf("frame after the idle cycle came back as %h (arrived %0d)", back_header, arrived));
-      ring.idle_cycles(2);
-    end
+      begin
+        monitor.set_ready(1, 70);
+        wait_cycles(100);
+
+        // Ring reset in the middle of a frame while the core runs. Then a frame arrives around the
+        // reset's end, its header before, at or after the release, with a data word that reads as
+        // a MODE write; the next frame after an idle cycle is taken.
+        ring.tolerate_loss = 1'b1;
+        for (int offset = -1; offset <= 2; offset++) begin
+          logic [31:0] back_header;
+          logic [31:0] back_data;
+          bit          arrived;
+          fork
+            ring.send_frame(header(4'd0, 1'b0, RING_UNTAKEN, REG_ROWS_IN), '0);
+            begin
+              repeat (2) @(negedge ring_clk);
+              #(2.1ns);
+              ring_rst_n = 1'b0;
+            end
+          join
+          accepted_before = sender.accepted.size();
+          ring.idle_cycles(3 + offset);
+          ring.forget_returns();
+          fork
+            begin
+              if (offset == 2) ring.idle_cycles(1);
+              ring.send_frame(header(4'd0, 1'b0, RING_UNTAKEN, seed_address(0, 1)), header(4'd0, 1'b1, RING_UNTAKEN, REG_MODE));
+            end
+            begin
+              if (offset < 0) @(negedge ring_clk);
+              if (offset < 1) @(negedge ring_clk);
+              accepted_in_reset = sender.accepted.size() - accepted_before;
+              ring_rst_n = 1'b1;
+            end
+          join
+          $display("ring reset at offset %0d: %0d rows taken in reset", offset, accepted_in_reset);
+          if (accepted_in_reset == 0) fail("no row was accepted while the ring was in reset");
+          ring.idle_cycles(2);
+          ring.send_frame(header(4'd0, 1'b0, RING_UNTAKEN, REG_NODE_STATUS), '0);
+          ring.idle_cycles(3);
+          while (ring.returned_header.size() > 1) begin
+            ring.collect(back_header, back_data, arrived);
+            if (back_header[26:25] != RING_UNTAKEN)
+              fail($sformatf("frame at the end of ring reset (offset %0d) came back as %h", offset, back_header));
+          end
+          ring.collect(back_header, back_data, arrived);
+          if (!arrived || back_header[15:0] != REG_NODE_STATUS || back_header[26:25] != RING_DONE)
+            fail($sformatf("frame after the idle cycle came back as %h (arrived %0d)", back_header, arrived));
+          ring.idle_cycles(2);
+        end
+        // The last reset has ended: the stream stops, and the rows already queued drain below.
+        streaming = 1'b0;
+      end
+    join
+    $display("ring reset: %0d rows streamed across the four resets", streamed);
     ring.tolerate_loss = 1'b0;
     read_register(REG_MODE, value);
     if (value[1:0] != MODE_PROBE) fail($sformatf("MODE is %0d after the ring reset, not PROBE", value[1:0]));
