@@ -183,3 +183,107 @@ closure. Findings that changed the specification are kept here.
        which the ECO does not change.
      - flat timing of the closing run and after the ECO, split by port group
 
+
+Review of the grade's lane revision
+-----------------------------------
+
+The revision of ``sja_lane`` for the 900 ps grade (specification, section Key-queue load at
+the 900 ps grade) was reviewed by a reader who had only the requirements and the revised
+specification and who worked concrete cases through it. The review reported ten faults, none
+of them serious, and the specification was fixed. Nothing is implemented yet, so each row
+names the test or run that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Entries 2 ps ahead of the mean with trims within 5 ps: flat ``lane_key`` setup wants
+       them no earlier than -4.3 ps and top FF hold no later than -1.9 ps, a 2.4 ps window
+       against a 10 ps band.
+     - moderate
+     - Each group's mean must land within 2 ps of its target. The entries move to -9 ps,
+       inside the hold limit, and ``lane_key`` closes flat on a ceiling of 12 ps of top FF
+       hold on the lane input paths, from the surplus that run 12's key paths carry.
+     - will be covered by the revised top's clock-arrival report per group against the
+       mean, flat SS setup and top FF hold on ``lane_key``
+   * - L2
+     - The FF move was taken as half the SS move, which the data do not support (the write
+       pointer is -1.9 ps at SS and +2.0 ps at FF). At a ratio of 1.0 the key paths fall to
+       -2.8 ps of top FF hold, and hold repair would reach payload and pointer endpoints
+       with too little setup for a buffer.
+     - moderate
+     - The FF move is budgeted equal to the SS move, and the targets keep top FF hold at
+       3.5 ps or more at the late edge of the band.
+     - will be covered by clock arrivals at SS and FF for the four groups and top FF hold
+       on every lane endpoint in the revised top's sign-off
+   * - L3
+     - Only the capture side of the 2,648 moved registers was budgeted. Every path that
+       they launch loses setup at SS, and no figure was given.
+     - moderate
+     - A table gives run 12's worst setup of the paths launched by each moved group, at the
+       top and flat, and the estimate at the late edge of the band (worst +51.1 ps flat,
+       from ``input_valid``).
+     - will be covered by the revised top's SS setup report from those registers
+   * - L4
+     - The grade's bullets in "Clocks and resets" still placed the entries 12 ps and the
+       input registers 25 ps ahead, said hold needs no delay cells and gated the entries by
+       their load, while run 12 carries about 100 ps of hold cells on lane paths.
+     - minor
+     - The bullets state what holds for release 1.1's grade, point to the revision's
+       targets and enable, and say that hold rests on the top's hold repair.
+     - will be covered by the revised top's clock-arrival report and its hold cells on the
+       lane input paths
+   * - L5
+     - The entry gate was placed about 50 ps ahead of its registers and also some 100 ps
+       ahead of the mean, and the pointer both at the mean and at +10 ps.
+     - minor
+     - One position per corner from run 12's reports (70 ps ahead of the mean at SS, 34 ps
+       at FF) and the write pointer at its revised target of +2 ps.
+     - will be covered by the revised top's clock-arrival report of the entry gates
+   * - L6
+     - A row sent while the queue is full does not overwrite the oldest entry in the
+       revision. It is lost, the next entry takes pin data, the oldest row issues twice and
+       ``queue_free`` stands one high.
+     - minor
+     - The specification states that consequence.
+     - will be covered by the assertion of L8 in every bench run of the grade
+   * - L7
+     - "``lane_credit`` is low during the reset" does not stop a sender that kept eight
+       credits across the reset from overfilling the queue.
+     - minor
+     - The reason given is the interface rule that the sender's credit count clears with
+       the core reset.
+     - will be covered by ``core_reset`` on the grade's levels
+   * - L8
+     - The assertion that ``lane_valid`` is never high while ``queue_full`` is had no place.
+       A bench-side check would not elaborate against release 1.0's lane.
+     - minor
+     - The assertion sits in the revised ``sja_lane`` inside the grade's lane patch.
+     - will be covered by every bench run of the grade's three levels
+   * - L9
+     - Clock power used ``lane_valid`` high in 7.5% of cycles, not the sustained workload
+       that the requirements name, the cost table disagreed with it, and 6.49 and 6.51 keys
+       per cycle were not told apart.
+     - minor
+     - About 0.11 mW of clock (0.15 mW in all) at 6.49 keys per cycle from the ``workload``
+       run, sign-off's whole-run reading of about 0.74 mW kept as a bound, the cost table
+       made to match, and 6.51 named as the cycle model's rate.
+     - will be covered by the sign-off power of the revised top
+   * - L10
+     - The cost table gave candidate 3's area as about 40 cells.
+     - minor
+     - About 5 um2.
+     - will be covered by the revised top's synthesis area report
+
+The cases that the review worked through and found to hold were these: a full queue, draining
+from full, credits at the limit (``queue_free`` at 0 and 8, a credit pulse and an issue in one
+cycle, a row as the last entry frees, eight rows back to back), an empty queue, mode changes and
+rows held since ``IDLE``, core and ring reset in mid-traffic and the first cycle after each,
+scan shift and capture, the enable path, cycle behaviour at the ports, and the power, budget
+and cost arithmetic.

@@ -116,7 +116,7 @@ core reset from a register of its own in the top and registers it again at its p
 A clock gate in front of registers with a reset value has the core reset in its
 enable, so those registers are reset too. Registers that carry only data behind a
 valid bit (key-queue entries, issue and survivor payloads, result FIFO entries) have
-no reset and are gated by their load alone.
+no reset, and their gates have no reset term in the enable.
 
 Each level has its own clock tree. The SRAMs are taken off the clock before the tree
 is built and hang on the register tree beside the nearest leaf buffer, so they are
@@ -157,14 +157,18 @@ The 900 ps grade keeps this structure with three changes at the top's lane ports
 the lanes' 650 ps budget leaves 250 ps of a 900 ps cycle inside the unit (record The 900 ps
 grade: first timing, fixes and sign-off):
 
-- Each key-queue entry's clock gate, an SLVT gate of five times the drive, drives its 35
-  registers through one clock buffer, with no tree of its own below it, so that the gate is
-  clocked later by what that tree took; the eight gates of a lane share one feed.
+- Each key-queue entry's clock gate, an SLVT ``ICGx5``, drives its 35 registers through one
+  ``BUFx12f``, with no tree of its own below it. The eight gates of a lane share one feed. In
+  release 1.1's grade the enable is ``lane_valid`` ANDed with the decoded write pointer. In
+  the grade's revision of the lane it comes from the pointer registers alone.
 - Registers that take a lane pin with no logic between (the eight entries and the payload
-  and valid input registers of a lane) stand ahead of the top's mean register arrival, the
-  entries by 12 ps and the input registers by 25 ps at SS, and the write pointer, behind
-  its increment, at the mean. With a zero minimum input delay and 5% of derate on either
-  clock path, hold needs no delay cells there even at SS.
+  and valid input registers of a lane) stand ahead of the top's mean register arrival at SS,
+  and the write pointer, behind its increment, near the mean. Release 1.1's grade sets the
+  entries 12 ps and the input registers 25 ps ahead and the write pointer at the mean. The
+  revision's targets are given in "Key-queue load at the 900 ps grade".
+- Hold from the zero minimum input delay is met by the top's hold repair, not by the clock
+  positions alone. In run 12 the worst ``lane_key`` and ``lane_payload`` paths carry 101.7 and
+  98.8 ps of hold cells at SS (record The 900 ps grade: first timing, fixes and sign-off).
 - The feeds of these groups tap the tree where it passes, through at most two clock buffers,
   and are set against both corners, since a chain of long wires keeps its SS delay at FF.
 
@@ -368,7 +372,10 @@ to the partition took about 70 ps at SS. The top's own port budgets do not chang
 the lanes, 450 ps on the result stream, 4 ns on the ring), nor do the scan budgets and the
 shift mode. The lane paths then keep 250 ps inside the unit, and the entry clock-gate
 enables behind ``lane_valid`` miss it by up to 12.8 ps at SS in the grade's top (record The
-900 ps grade: first timing, fixes and sign-off, section Fixes, each at its cause).
+900 ps grade: first timing, fixes and sign-off, section Fixes, each at its cause). The grade's
+revision of the lane takes ``lane_valid`` out of those enables, moves the clocks of the
+entries, the lane input registers and the write pointer 1 to 4 ps later at SS, and holds the
+hold repair of the lane input paths to a ceiling (see "Key-queue load at the 900 ps grade").
 
 Power
 -----
@@ -393,3 +400,325 @@ testbench changes are patches in ``eco/``, which make applies to a copy of the s
 the frozen design still builds from the tree as it stands. The ECO brings the new
 next-state logic of the arbiters' pointer registers into the routed section, keeping its
 outline, pins and every cell that stands in place.
+
+Key-queue load at the 900 ps grade
+----------------------------------
+
+At the 900 ps grade each key-queue entry's clock gate takes its enable from ``lane_valid``,
+which arrives 650 ps after the mean clock arrival. The top's sign-off finds 19 of the 64
+enables short by up to 12.8 ps at SS. Flat timing finds them up to 21.9 ps short, and
+``lane_key`` and ``lane_payload`` paths short by up to 5.7 and 3.6 ps (record The 900 ps grade:
+first timing, fixes and sign-off, section Fixes, each at its cause). In run 12 the gates' clock
+pins stand about 70 ps ahead of the top's mean register arrival at SS and 34 ps ahead at FF,
+some 60 and 29 ps ahead of their own registers. These registers take ``lane_key`` straight from
+the pins and must stand ahead of the mean for hold with a zero minimum input delay. The gate
+cannot be clocked later, so no layout closes the enable. The grade therefore takes a revision
+of ``sja_lane`` that takes the pin out of the enable. Release 1.0 keeps the frozen lane.
+
+Candidates
+~~~~~~~~~~
+
+We weighed three revisions:
+
+1. An input stage on every lane pin. ``lane_valid``, ``lane_key`` and ``lane_payload`` are
+   registered at the west edge, and the frozen lane logic runs a cycle later from those
+   registers. Every pin then ends at a single register, and the gate enables and the write
+   pointer start at registers.
+2. The key held a cycle. A 32-bit key register per lane takes ``lane_key`` at the pins, and
+   the entry is written from it a cycle later, under a gate enabled by ``input_valid`` and the
+   decoded write pointer. The write pointer advances on ``input_valid``. The payload input
+   register and the ring write stay as they are.
+3. The entry at the write pointer loads on every cycle in which the queue is not full. Its gate
+   enable comes from the two pointers alone, and ``lane_valid`` only advances the write pointer.
+   The entries still take ``lane_key`` straight from the pins.
+
+=======================  ====================  ====================  ====================
+Cost                     Input stage (1)       Key held (2)          Load while not full
+                                                                     (3)
+=======================  ====================  ====================  ====================
+Registers added          632 (8 valid, 256     256 (key)             none
+                         key, 368 payload)
+Area                     about 260 um2         about 105 um2         about 5 um2
+Survivor latency         14 cycles             14 cycles             13 cycles
+Lane credit loop         one cycle longer      one cycle longer      unchanged
+Rate at depth 10         model to be run       model to be run       6.51 keys per cycle
+Clock power, TT          about 1.2 mW          about 0.5 mW          about 0.11 mW, at
+                                                                     most 0.57 mW
+Gate enable              from a register       from ``input_valid``  from the pointers
+Loads on a key pin       1                     1                     8, as released
+=======================  ====================  ====================  ====================
+
+Areas count an SDFHx1 (0.365 um2) and the inverter that synthesis adds behind it, and for
+candidate 3 about 40 gates of 0.06 to 0.13 um2 (the full comparison and the new enables of
+eight lanes). Clock power counts each added register's clock pin in every cycle and an
+estimated 0.6 fJ a cycle for its share of the tree, and for candidate 3 the added entry loads
+at the sustained workload's rate and, as the bound, in every cycle (see "Clock power" below).
+Candidates 1 and 2 move every issue a cycle later. The survivor latency then equals the
+requirement of 14 cycles and leaves no cycle for a long wire, and the credit that an issued
+row returns reaches the sender a cycle later, so the rate at ``LANE_QUEUE_DEPTH`` 10 would have
+to be shown again with the cycle model. Candidate 3 changes nothing at the ports and adds no
+register. It costs the clock of one entry per lane on idle cycles. We take candidate 3.
+
+Logic
+~~~~~
+
+The revision changes the enable of the eight entry gates of each lane and nothing else::
+
+   assign queue_full = (queue_write_pointer[QUEUE_INDEX_W] != queue_read_pointer[QUEUE_INDEX_W])
+       && (queue_write_index == queue_read_index);
+   assign entry_load[entry] = !queue_full && (queue_write_index == QUEUE_INDEX_W'(entry));
+
+==========================  ==================================================================
+Signal or register          Revised lane
+==========================  ==================================================================
+``queue_full``              new, combinational from the pointer registers
+``entry_load[entry]``       new, one per entry, the enable of that entry's gate in place of
+                            ``lane_valid && (queue_write_index == entry)``
+entry ``key``, ``op``,      load under the entry's gate as released (``lane_key``, mode is
+``epoch``, ``held``         ``BUILD``, ``accept_epoch``, mode is ``IDLE``)
+``queue_write_pointer``     advances on ``lane_valid`` as released
+``queue_read_pointer``      advances on ``issue`` as released
+``input_valid`` and the     as released
+input registers
+credits, ring, retirement   as released
+==========================  ==================================================================
+
+No register is added. The index comparison of ``queue_full`` is shared with
+``candidate_valid``.
+
+An entry that loads on idle cycles never disturbs a row, for these reasons:
+
+- A row arrives only while the queue is not full. ``queue_free`` starts at 8, falls with each
+  credit sent and rises with each issue, so it equals 8 less the occupied entries less the
+  credits outstanding. A row uses a credit whose pulse came at least a cycle earlier, and
+  ``queue_free`` counts that credit from the cycle of its pulse. In the cycle of the row at
+  least one credit is outstanding, so at most seven entries are occupied.
+- While the queue is not full, the entry at the write pointer lies outside the occupied entries
+  (from the read pointer up to the write pointer) and holds no row. When ``lane_valid`` is high,
+  the same edge loads the row and moves the pointer, and the entry's enable falls in the next
+  cycle. The entry keeps the row with the fields that the frozen lane writes.
+- When the queue is empty, the read index equals the write index, so ``candidate_key`` and the
+  other candidate fields show the entry that is loading. ``candidate_valid`` is low, so
+  ``candidate_ready`` and ``issue`` are low and the issue registers, whose gate takes ``issue``,
+  keep their contents. The candidate fields reach nothing else.
+- A row held since ``IDLE`` waits at the read pointer with ``held`` set. It can stand at the
+  write index only when the queue is full, and then no entry loads.
+
+A row sent while the queue is full breaks the queue. With the read pointer at 0000 and the
+write pointer at 1000, a row X loads no entry and moves the write pointer to 1001. In the next
+cycle the queue reads as not full, and entry 1, which holds row R1, takes the pins while R0
+issues. The queue is then full again, and the lane issues the pin data in entry 1, R2 to R7
+and then R0 a second time. X is lost, R1 is replaced, R0 is issued twice, and ``queue_free``
+stands one above the truth. Verification must therefore show that ``lane_valid`` is never high
+while ``queue_full`` is. The check is an assertion in the revised ``sja_lane`` itself, inside
+the patch in ``eco/g900/``, so it elaborates only with the revision and every bench run of the
+grade's levels makes it. The bench lists that the grade shares with release 1.0 do not change.
+
+Cycle behaviour at the lane ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the lane ports. Credits are granted by the same rule from the same
+``queue_free`` and ``ring_free``. A row is written into its entry at the edge that ends its
+cycle and is a candidate in the next cycle, as in the frozen lane. The rate at
+``LANE_QUEUE_DEPTH`` 10 stays the ECO's 6.51 keys per cycle (see "Throughput and queue depth"),
+and the survivor latency stays 13 cycles against the 14 required. The interface note needs no
+change. The cycle model counts cycles, none of which moves, so it was not run again.
+
+Resets, scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Core reset (``rst_n``) holds both pointers at zero, so entry 0's gate is enabled and entry 0
+  loads the pins in every cycle of the reset. The entries have no reset, as before, and entry 0
+  holds no row while the pointers are equal. No row arrives on a credit from before the reset,
+  because the interface note requires the sender's credit count to be cleared together with
+  the unit's core reset (interface note, section Lanes and credits). A sender that kept its
+  credits across the reset could fill the queue past eight rows. A row sent during the reset
+  is dropped as in the frozen lane, because the write pointer and ``input_valid`` are held in
+  reset.
+- Ring reset (``ring_rst_n``) reaches only the ring node. The lane runs on ``clk`` alone and is
+  not affected.
+- The enables need no reset term, since the entries carry only data behind the pointers (see
+  "Clocks and resets").
+- The gates keep ``scan_en`` as their test enable, so every entry is clocked in shift as
+  before. No flop is added or removed, and the layout flow stitches the top's own chains as
+  before. In capture the enables now come from scan flops, not from a pin.
+
+Clock power
+~~~~~~~~~~~
+
+The revision clocks one entry per lane in every cycle in which its queue is not full, where the
+frozen lane clocks it only for a row. A load is added only in a cycle without a row. The energy
+of one entry load at TT is about 64 fJ:
+
+===============================  ===========  ============================================
+Part                             fJ per load  Source
+===============================  ===========  ============================================
+35 clock pins of SDFHx1          40           library clock-pin energy at TT and 20 ps
+                                              slew, about 1.1 fJ a cycle on VDD and VSS
+                                              together
+gated clock net and its          22           sign-off power of the grade's top (run 12),
+``BUFx12f``                                   14.7 uW in the 64 gated buffers at 1.04e7
+                                              loads per second each
+output side of the ``ICGx5``     2            library, enabled against disabled state,
+                                              and the 2 to 3 fF net to the buffer
+===============================  ===========  ============================================
+
+The library figure agrees with the sign-off power of a register clocked every cycle with quiet
+data (``input_epoch`` of lane 2, 1.29 uW at 1.11 GHz, 1.16 fJ a cycle).
+
+The activity for power is that of the sustained workload, the testbench's ``workload`` run,
+which takes 6.49 keys per cycle in the grade's sign-off. (The 6.51 keys per cycle quoted above
+is the cycle model's rate at depth 10 after the ECO.) A lane then has a row in 81% of cycles,
+and an idle entry loads in at most the other 19%. Eight lanes add at most 8 x 0.19 x 64 fJ at
+1.11 GHz, about 0.11 mW of clock power. The loading entry also captures the pins, whose key bits
+toggle in half the cycles of that run. At about 1.6 fJ per captured toggle (``input_payload[5]``
+of lane 2 against ``input_epoch``), the key bits add about 0.04 mW, 0.15 mW in all.
+
+The sign-off power analysis of the top takes its activity over the whole ``workload`` run of
+17,036 cycles, in which ``lane_valid`` is high in 7.5% of cycles. Its reading of the revision is
+estimated at about 0.53 mW of clock and 0.74 mW in all, 0.2% of the top's 380.7 mW at the grade.
+The clock part cannot exceed 0.57 mW, one load per lane in every cycle. Gating the enable on an
+outstanding credit would save nothing, because the sender holds its credits while idle
+(``lane_credit`` is high in as many cycles as ``lane_valid`` in that run). These figures are
+estimates, and no power analysis was run on the revision.
+
+Budgets at 900 ps
+~~~~~~~~~~~~~~~~~
+
+With the enables off the pin, the entry gates no longer set where the entries stand. The grade's
+clock arrangement stays (an SLVT ``ICGx5`` per entry driving its 35 registers through one
+``BUFx12f``, one feed per lane). Each lane register group is then set between setup at SS,
+which wants it late, and hold at FF, which wants it early.
+
+A group's feed is made later by its cells, a trim buffer or a tap on a later tree net, but the
+wire to the tap grows with it, and run 12 shows no single ratio between the corners. A feed's
+cells there take 0.63 to 0.83 of their SS delay at FF (the gated ``BUFx12f`` and the trim
+``BUFx2``, flat timing of run 12), the write pointer stands 1.9 ps ahead of the mean at SS and
+2.0 ps behind it at FF, and a long wire keeps its SS delay at FF. Hold is therefore budgeted
+with a move at FF equal to the move at SS. A register 1 ps later at SS gains 0.95 ps of setup
+there and loses 1 ps of hold at FF.
+
+At that ratio the clocks alone cannot close ``lane_key`` flat. Flat setup wants the entries at
+least 6.0 ps later than in run 12, and top hold at FF allows at most 4.2 ps before it falls
+under the 3 ps that the grade's hold ECO repairs. What closes it is the surplus hold delay that
+run 12's lane input paths carry. The worst ``lane_key`` path (``lane_key[247]`` to an entry of
+lane 7) has a port buffer and three hold cells (101.7 ps at SS, 52.2 ps at FF) and keeps 27.7
+ps of hold at FF at the top, 34.3 ps flat and 61.5 ps at SS. The worst ``lane_payload`` path
+keeps 22.0 ps at FF at the top and 29.8 ps flat, and 1,995 of the 2,048 key endpoints keep more
+than 12 ps. The hold repair of the revised top is therefore held to a ceiling: no lane input
+path keeps more than 12 ps of hold at FF at the top. Delay taken out gives about 1.75 ps of
+setup at SS per ps of hold at FF (the HB2 cell of that path, 49.1 ps at SS and 28.0 ps at FF),
+and its HB1 cells give 2.2. The repair stages that placed run 12's cells judged both corners at
+once and at SS read a hold need of some 30 ps on every lane input path (record The 900 ps
+grade: first timing, fixes and sign-off, section First timing of release 1.0's layouts at 900
+ps). How the revised top's settings keep to the ceiling is left to them.
+
+The targets move as follows, and the mean of each group over the eight lanes must land within
+2 ps of its target at SS:
+
+====================  ================  ============  ===============  =========  ===========
+Registers             Takes             Target now    Now SS / FF      Revised    Estimated
+                                        (SS)          (mean, ps)       target     SS / FF
+====================  ================  ============  ===============  =========  ===========
+key-queue entries     ``lane_key``      -12           -10.3 / -5.0     -9         -9 / -3.7
+payload input         ``lane_payload``  -25           -27.0 / -12.9    -21        -23 / -9
+valid input           ``lane_valid``    -25           -24.0 / -10.1    -21        -20 / -6
+write pointer         ``lane_valid``    0             -1.9 / +2.0      +2         +2 / +6
+``lane_credit``       drives the pin    tree          +2.0 / +3.0      tree       unchanged
+====================  ================  ============  ===============  =========  ===========
+
+Positions are clock arrivals against the top's mean register arrival (312.6 ps at SS and
+189.2 ps at FF) in the sign-off of the grade's top (run 12). The payload and valid input
+registers share one target, as now. Each lane keeps its place about its group's mean as in
+run 12, where the lanes' entries spread from 21 ps ahead of the mean to on it at SS. Release
+1.1's trims (to within 5 ps, by delay only) are coarser than this band, so the revised feeds
+need finer ones.
+
+Flat timing counts the lane budget from the clock pin nearest the whole unit's mean, a
+retirement register of lane 3 at SS, which run 12 clocks 8.3 ps after the top's mean. Lane
+input paths therefore read 9 to 11 ps less setup flat than at the top, and about 7 ps more hold
+at FF. The figures below keep every data path as laid out in run 12, move the clocks to the
+worst edge of the 2 ps band (early for setup, late for hold) and apply the ceiling:
+
+==============================  ==============  ==============  =============  =============
+Port group and endpoints        Setup SS, top   Setup SS, flat  Hold FF, top   Hold FF, flat
+==============================  ==============  ==============  =============  =============
+``lane_valid``, entry gates     -12.8, no pin   -21.9, no pin   +39.7, no pin  +46.4, no pin
+                                path after      path after      path after     path after
+``lane_valid``, write pointer   +8.2 to +10.8   -1.9 to +2.4    +9.4 to +3.5   +15.8 to +9.9
+``lane_valid``, input register  +9.5 to +26.2   -0.2 to +14.8   +11.7 to +5.7  +18.4 to +12.4
+``lane_key``, entries           +4.6 to +12.1   -5.7 to +2.6    +7.2 to +3.9   +14.1 to +10.8
+``lane_payload``, input         +6.8 to +13.8   -3.6 to +3.3    +10.0 to +4.0  +17.1 to +11.1
+registers
+``lane_credit``, its register   +24.1           +30.3           +56.0          +50.5
+==============================  ==============  ==============  =============  =============
+
+Each cell gives run 12 and then the estimate (ps). The top's figures come from the sign-off of
+the grade's top. The flat ones are the grade's flat timing of run 12 (record The 900 ps grade:
+first timing, fixes and sign-off, section Project checks on the grade), taken again on the same
+netlists, parasitics and constraints with the worst path to every lane endpoint listed. The
+estimated worst slack of each group is then +10.8 and +2.4 ps for ``lane_valid``, +12.1 and
++2.6 ps for ``lane_key``, +13.8 and +3.3 ps for ``lane_payload`` and +24.1 and +30.3 ps for
+``lane_credit``, at the top and flat. Hold at FF is then at least +3.5 ps at the top and +9.9
+ps flat. Without the ceiling, the clock moves alone would leave ``lane_key`` 6.4 ps,
+``lane_payload`` 1.7 ps and the write pointer 0.1 ps short flat at the early edge of the band.
+
+The registers that move also launch paths, and each of those loses up to 0.95 ps of setup at SS
+per ps of move. The worst setup slack at SS of the paths that each moved group launches, taken
+on the run-12 databases with the sign-off's parasitics at the top and with the flat netlists
+and parasitics, and the estimate at the late edge of the band:
+
+=========================  ==============================  =============  =============
+Launched by                Worst endpoint                  Top, run 12    Flat, run 12
+                                                           / estimate     / estimate
+=========================  ==============================  =============  =============
+entry ``key``              ``scan_out`` of the top's       +432.8 /       +438.4 /
+                           chain, then the issue           +429.7         +435.3
+                           registers
+entry ``op``, ``epoch``,   issue register gate enable      +166.9 /       +164.3 /
+``held``                                                   +163.8         +161.2
+payload input registers    ring slot write                 +228.1 /       +217.0 /
+                                                           +222.4         +211.3
+valid input registers      lane row count                  +63.3 /        +56.8 /
+(``input_valid``)          (``waiting_rows``)              +57.6          +51.1
+write pointer              read pointer, issue credit      +191.5 /       +179.0 /
+                           count                           +185.9         +173.4
+=========================  ==============================  =============  =============
+
+Notes on the estimate:
+
+- The gate enable path starts at the pointer registers. In run 12 its worst setup from the
+  write pointer is +437.7 ps at the top and +429.2 ps flat. The revision adds the full
+  comparison (about two gates) and moves the write pointer up to 5.9 ps later, so the enable is
+  estimated at about +370 ps of setup. It has no pin in it.
+- No lane endpoint falls under the hold ECO's 3 ps in the estimate, so the ECO adds nothing
+  there. Hold at SS at the top keeps at least +12 ps on every lane input path after the ceiling,
+  counting 2.2 ps of SS hold per ps of FF hold taken out. Hold into the moved registers from the
+  top's own registers is at least +7.4 ps at FF in run 12, on scan-in paths whose setup leaves
+  room for a hold buffer.
+- The revised top has to be synthesized and laid out again, and its hold repair will place its
+  own cells. Every figure here is an estimate and stands until the sign-off of that layout
+  replaces it.
+
+Two versions of the lane
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` stays as released, frozen at commit 5873930, and release 1.0 and its ECO levels build
+from it as before. The revision is one patch of ``sja_lane`` in a folder of its own,
+``eco/g900/``. Make applies only ``eco/*.patch`` to the ECO copy, which release 1.0's ECO
+levels use, so the ECO copy never takes the revision. The grade's make copies the ECO copy into
+the grade's build folder and applies ``eco/g900/`` there. Its design descriptions take every
+file from the ECO copy as now, except ``sja_lane``, which they take from the grade's copy. This
+applies to the top's file list and to the bench lists of all three levels, whose benches
+simulate the whole unit.
+
+Only the top contains ``sja_lane``. The synthesis lists of the section and the aggregation
+partition do not name it, so their netlists, layouts and views stay as signed off for the
+grade, and only the top is synthesized and laid out again. The grade's settings of the top move
+the three targets in the table above and hold the lane input paths to the hold ceiling. The
+grade's constraints and sign-off settings do not change. The reason that "RTL freeze" asks for
+is the top's setup at SS on the entry gate enables in the grade's sign-off.
+
+Release 1.0 must still rebuild byte-equal to the checksums in the grade record (section Release
+1.0 unchanged), and release 1.1's grade stays reproducible from commit 1fb37e6. Neither has been
+shown for the revision, since it has not been built.
