@@ -11,8 +11,10 @@ against their budgets and clock latencies.
 
 These notes describe the layouts of the release run (``make signoff`` from a clean checkout
 at commit 2823926, record Release sign-off run), which are byte for byte those of the
-earlier closing and ECO runs, and of release 1.1's release run at commit 1fb37e6 (record
-Release 1.1: the release run at commit 1fb37e6), which also built the 900 ps grade. The section that chip integration takes is the one after the arbiter ECO, whose abstract
+earlier closing and ECO runs, of release 1.1's release run at commit 1fb37e6 and of release
+1.2's run at commit 1b76cb9 (record Release 1.2: the ring_reset run mended and the grade's
+partitions signed off, at commit 1b76cb9), which also built the 900 ps grade. The section
+that chip integration takes is the one after the arbiter ECO, whose abstract
 equals the frozen one byte for byte. Pin positions are taken from the abstracts
 (``sja_top.lef``, ``sja_section.lef``, ``sja_agg.lef``), and outlines from the floorplan
 reports that ``flow/floorplan_top.tcl`` and ``flow/floorplan_partition.tcl`` write.
@@ -324,7 +326,8 @@ The 900 ps grade
 The 900 ps grade is the same unit at a 900 ps core clock, for the same slot: its abstracts
 equal release 1.0's in outline, pins, pin order and pin shapes (``flow/lef_outline.py``,
 record The 900 ps grade: first timing, fixes and sign-off). Its layouts and views are
-those of release 1.1's release run at commit 1fb37e6. What differs:
+those of release 1.1's release run at commit 1fb37e6, rebuilt byte-equal in release 1.2's run
+at commit 1b76cb9. What differs:
 
 - The section is release 1.0's section after the ECO, as laid out, with timing views written
   from the grade's constraints (``constraints/g900``). The aggregation partition and the top
@@ -352,11 +355,13 @@ View                   Clock         Slow, min / max  Typical        Fast
 ``sja_top``            ``ring_clk``  84.5 / 98.5      61.6 / 70.9    48.8 / 57.9
 =====================  ============  ===============  =============  =============
 
-The grade is not signed off: the entry clock-gate enables behind ``lane_valid`` miss setup by
-up to 12.8 ps at SS at the top (21.9 ps in flat timing, where ``lane_key`` and
-``lane_payload`` paths also miss by up to 5.7 and 3.6 ps), and the locked testbench's
-``ring_reset`` run fails at 0.9 ns. Each stands in ``signoff/pending`` with its cause, and the
-README gives the figures.
+The grade's two partitions are signed off, and its top is not: the entry clock-gate enables
+behind ``lane_valid`` miss setup by up to 12.8 ps at SS at the top (21.9 ps in flat timing,
+where ``lane_key`` and ``lane_payload`` paths also miss by up to 5.7 and 3.6 ps). The miss
+stands in ``signoff/pending`` with its cause, and the README gives the figures. The RTL
+revision that removes it is specified, not implemented (Putney-SJA specification, section
+Key-queue load at the 900 ps grade). It changes no port, cycle or credit at the lanes, and
+only the top is laid out again, in the same outline and pins.
 
 Hand-off set
 ------------

@@ -210,6 +210,18 @@ synthesized standard cells of the level.
      - 0 at every level
      - release 1.0 as above; grade 28,385 / 10,419 / 24,741
      - unchanged outlines
+   * - `Release 1.2 run <release12_1b76cb9.rst>`_
+     - 1b76cb9, clean checkout
+     - release 1.0 (every level, frozen and after the ECO; flat) and the 900 ps grade
+     - release 1.0: SIGNOFF PASS at every level, files byte-equal; grade: SIGNOFF PASS at
+       section and agg, release bars pass there; top SIGNOFF OPEN on setup, flat timing fails
+     - release 1.0 as above; grade +150.1 / +37.7 / -12.8, flat -21.9
+     - grade top -175.2
+     - release 1.0 as above; grade +10.4 / +9.9 / +7.0 at FF, flat +7.0
+     - n/a
+     - 0 at every level
+     - release 1.0 as above; grade 28,385 / 10,419 / 24,741
+     - unchanged outlines
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all
