@@ -11,8 +11,17 @@ G900_LEVELS := $(addsuffix _g900,$(LEVELS))
 G900_MAKE = $(MAKE) --no-print-directory GRADE=g900 BUILD=$(G900) RELEASE_BUILD=$(BUILD) \
   CONSTRAINTS=constraints/g900 LAID_OUT="sja_agg sja_top" FINISH_FROM_sja_top=5_3_hold THREADS=$(THREADS)
 
+# The grade's revision of the lane (eco/g900/) is applied to a copy of the ECO's RTL under $(G900).
+G900_PATCHES := $(sort $(wildcard eco/g900/*.patch))
+G900_LANE := $(G900)/rtl/sja_lane.sv
+
 ifeq ($(GRADE),g900)
 # INSIDE THE GRADE'S MAKE
+# The top reads the revised lane from the grade's copy, which release 1.0's make writes.
+RTL_sja_top := $(patsubst rtl/sja_lane.sv,$(BUILD)/rtl/sja_lane.sv,$(RTL_sja_top))
+$(BUILD)/rtl/sja_lane.sv:
+	@test -f $@ || { echo "$@ is missing: make $(BUILD)/sources first"; exit 1; }
+
 # The top's synthesis takes budget views at the grade's clock: half a period on each side.
 BUDGET_FLAGS := --period 900 --input-budget 450 --output-budget 450
 BUDGETS_sja_agg := --input-budget-for 'res_*=550' --output-budget-for 'res_*=550'
@@ -57,11 +66,23 @@ $(sja_top_layout)/5_3_hold.odb: $(sja_top_layout)/5_3_hold.odb.stamp
 
 else
 # RELEASE 1.0'S MAKE
-# Design descriptions at the grade's clock, from the ECO's copies of the released ones.
-$(G900)/designs/%.json: $(ECO_DIR)/sources flow/grade_design.py constraints/g900/%.func.sdc
+# The grade's copy of the RTL: the ECO's copy with the lane revision.
+$(G900)/sources.stamp: FORCE $(ECO_DIR)/sources
+	@mkdir -p $(@D)
+	@flow/content_stamp.sh $@ "" $(ECO_DIR)/sources.stamp $(G900_PATCHES)
+
+$(G900)/sources: $(G900)/sources.stamp
+	rm -rf $(G900)/rtl
+	cp -r $(ECO_DIR)/rtl $(G900)/rtl
+	for patch in $(G900_PATCHES); do patch -s -p1 -d $(G900) < $$patch || exit 1; done
+	touch $@
+
+# Design descriptions at the grade's clock, from the ECO's copies of the released ones. Every
+# file comes from the ECO's copy but the lane, which comes from the grade's.
+$(G900)/designs/%.json: $(ECO_DIR)/sources $(G900)/sources flow/grade_design.py constraints/g900/%.func.sdc
 	@mkdir -p $(@D)
 	python3 flow/grade_design.py $(ECO_DIR)/designs/$*.json --period-ns $(G900_PERIOD_NS) \
-	  --sdc constraints/g900/$*.func.sdc -o $@
+	  --sdc constraints/g900/$*.func.sdc --replace $(ECO_DIR)/rtl/sja_lane.sv=$(G900_LANE) -o $@
 G900_DESIGNS := $(foreach level,$(LEVELS),$(G900)/designs/$(level).json)
 
 # LAYOUTS AND VIEWS OF THE GRADE
@@ -69,7 +90,7 @@ G900_DESIGNS := $(foreach level,$(LEVELS),$(G900)/designs/$(level).json)
 # aggregation partition and the top, whose outlines, pins and abstracts the grade keeps. The
 # grade's make then copies the section, writes its views, and lays out the aggregation
 # partition and the top.
-g900-layout: eco-section views-sja_section views-sja_agg views-sja_top $(G900_DESIGNS)
+g900-layout: eco-section views-sja_section views-sja_agg views-sja_top $(G900)/sources $(G900_DESIGNS)
 	@$(G900_MAKE) section-layout views-sja_section
 	@$(G900_MAKE) gds-sja_agg views-sja_agg final-sja_agg
 	@$(G900_MAKE) gds-sja_top views-sja_top final-sja_top
@@ -91,7 +112,7 @@ g900-early-sja_section: $(G900)/designs/sja_section.json $(ECO_SYNTH)/sja_sectio
 	$(SIGNOFF) run signoff/sja_section_g900.toml --early $(ECO_SYNTH)/sja_section.v \
 	  --out $(BUILD)/signoff/sja_section_g900.early -j $(THREADS)
 
-g900-early-sja_agg g900-early-sja_top: g900-early-%: $(G900)/designs/%.json
+g900-early-sja_agg g900-early-sja_top: g900-early-%: $(G900)/sources $(G900)/designs/%.json
 	@$(G900_MAKE) synth-$*
 	$(SIGNOFF) run signoff/$*_g900.toml --early $(G900)/$*/synth/$*.v --out $(BUILD)/signoff/$*_g900.early -j $(THREADS)
 
@@ -99,13 +120,13 @@ g900-early: g900-early-sja_section g900-early-sja_agg g900-early-sja_top
 
 # THE PROJECT'S CHECKS ON THE GRADE
 # Scan shift through every chain and the floorplan figures on the grade's layouts, the
-# four-state reset check on the RTL with the ECO, and flat timing at the grade's clock (func,
+# four-state reset check on the grade's RTL, and flat timing at the grade's clock (func,
 # from constraints/g900) and in scan shift (whose constraints the grade does not change).
-g900-checks: $(ECO_DIR)/sources
+g900-checks: $(G900)/sources
 	@status=0; \
 	for target in check-scan-sja_section check-scan-sja_agg check-scan-sja_top check-figures; do \
 	  $(G900_MAKE) $$target CHECK_STAGE=6_final || status=1; done; \
-	$(MAKE) --no-print-directory check-reset-x RESET_RTL=$(ECO_DIR)/rtl CHECKS=$(G900)/checks || status=1; \
+	$(MAKE) --no-print-directory check-reset-x RESET_RTL=$(G900)/rtl CHECKS=$(G900)/checks || status=1; \
 	$(G900_MAKE) check-flat-timing FLAT_MODES=func FLAT_SDC_DIR=constraints/g900 FLAT_OUT=$(G900)/checks/flat-timing-func \
 	  || status=1; \
 	$(G900_MAKE) check-flat-timing FLAT_MODES=shift FLAT_SDC_DIR=constraints FLAT_OUT=$(G900)/checks/flat-timing-shift \

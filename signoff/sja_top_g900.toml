@@ -167,9 +167,18 @@ reason = "ring reset: asynchronous assertion, release through a two-stage synchr
 
 # FAULTS
 # The ring_reset run must fail when the lanes take no row while the ring is in reset. The
-# grade's bench is the copy under build/eco, so the patched testbench is copied there again.
+# grade's bench is the copy under build/eco and its lane the copy under build/g900, so both are
+# copied again with the patch in.
 [[fault]]
 name = "ring_reset_lanes_held"
 patch = "tests/faults/ring_reset_lanes_held.patch"
-build = "make build/eco/sources"
+build = "make build/g900/sources"
 fails = "bench:run/test=ring_reset"
+
+# A lane that starts with one credit more than its key queue has entries lets the sender send a
+# row while the queue is full, which the revised lane's assertion must catch.
+[[fault]]
+name = "lane_credit_over_queue"
+patch = "tests/faults/lane_credit_over_queue.patch"
+build = "make build/g900/sources"
+fails = "bench:run/test=workload"
