@@ -97,3 +97,4 @@ check-flat-timing:
 	  --unannotated-limit $(FLAT_UNANNOTATED_LIMIT)
 
 .PHONY: check-flat-timing
+include checks/clock_groups.mk
