@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# The routed stage to finish: 5_2_fix, or the hold ECO's 5_3_hold where a level has one.
+# The routed stage to finish: 5_2_fix, or the last ECO stage where a level has ECO stages.
 set flavors [read_tree_stage $::env(FINISH_FROM) {slow fast}]
 set_layer_ranges
 set reports $layout_dir/reports

@@ -9,7 +9,7 @@ G900 := $(BUILD)/g900
 G900_PERIOD_NS := 0.9
 G900_LEVELS := $(addsuffix _g900,$(LEVELS))
 G900_MAKE = $(MAKE) --no-print-directory GRADE=g900 BUILD=$(G900) RELEASE_BUILD=$(BUILD) \
-  CONSTRAINTS=constraints/g900 LAID_OUT="sja_agg sja_top" FINISH_FROM_sja_top=5_3_hold THREADS=$(THREADS)
+  CONSTRAINTS=constraints/g900 LAID_OUT="sja_agg sja_top" FINISH_FROM_sja_top=5_7_hold THREADS=$(THREADS)
 
 # The grade's revision of the lane (eco/g900/) is applied to a copy of the ECO's RTL under $(G900).
 G900_PATCHES := $(sort $(wildcard eco/g900/*.patch))
@@ -50,19 +50,75 @@ section-layout: $(G900_SECTION_FILES) $(BUILD)/sja_section/layout/2_floorplan.de
 LAYOUT_NETLIST_sja_section := $(BUILD)/sja_section/layout/6_final.v
 .PHONY: section-layout
 
-# HOLD ECO AT THE TOP
-# The routed top takes hold buffers where sign-off's single-corner reading finds hold short
-# (flow/hold_eco.tcl), and the final stage finishes 5_3_hold in place of 5_2_fix.
-HOLD_ECO_INPUTS := $(sja_top_layout)/5_2_fix.odb flow/hold_eco.tcl flow/common.tcl flow/sja_top.tcl \
-  $(CONSTRAINTS)/sja_top.func.sdc $(LAYOUT_INPUTS_sja_top)
-$(sja_top_layout)/5_3_hold.odb.stamp: FORCE $(HOLD_ECO_INPUTS)
-	@flow/content_stamp.sh $@ "" $(HOLD_ECO_INPUTS)
+# CLOCK TRIM, HOLD CEILING AND HOLD ECO AT THE TOP
+# The routed top first brings each lane clock group back to its target on the extracted wires
+# (flow/clock_trim.tcl), then loses hold cells on the lane input paths where a path keeps more
+# hold at the fast corner than the ceiling (flow/hold_ceiling.tcl), then takes hold buffers
+# where sign-off's single-corner reading finds hold short (flow/hold_eco.tcl). The hold ECO's
+# wires move the mean, so a kind of clock group whose mean over the lanes has moved more than
+# 1 ps off its target is trimmed again, and the hold that this takes is mended by a second hold
+# ECO. The final stage finishes 5_7_hold in place of 5_2_fix.
+TOP_ECO_INPUTS := flow/common.tcl flow/sja_top.tcl $(CONSTRAINTS)/sja_top.func.sdc $(LAYOUT_INPUTS_sja_top)
 
-$(sja_top_layout)/5_3_hold.odb: $(sja_top_layout)/5_3_hold.odb.stamp
-	$(call layout_step,sja_top,5_3_hold_list,$(CORNER_LIBS) HOLD_ECO_STEP=list $(PNR) flow/hold_eco.tcl)
-	@grep '^hold eco:' $(sja_top_layout)/logs/5_3_hold_list.log
-	$(call layout_step,sja_top,5_3_hold,$(CORNER_LIBS) HOLD_ECO_STEP=fix $(PNR) flow/hold_eco.tcl)
-	@grep -E '^(hold eco|route|timing):' $(sja_top_layout)/logs/5_3_hold.log
+$(sja_top_layout)/5_3_clock.odb.stamp: FORCE $(sja_top_layout)/5_2_fix.odb flow/clock_trim.tcl $(TOP_ECO_INPUTS)
+	@flow/content_stamp.sh $@ "" $(sja_top_layout)/5_2_fix.odb flow/clock_trim.tcl $(TOP_ECO_INPUTS)
+
+# $(call clock_trim,FROM,STAGE,BAND)
+define clock_trim
+	$(call layout_step,sja_top,$(2)_plan,$(CORNER_LIBS) CLOCK_TRIM_STEP=plan CLOCK_TRIM_FROM=$(1) CLOCK_TRIM_STAGE=$(2) \
+	  CLOCK_TRIM_BAND=$(3) $(PNR) flow/clock_trim.tcl)
+	@grep '^clock trim:' $(sja_top_layout)/logs/$(2)_plan.log
+	$(call layout_step,sja_top,$(2),$(CORNER_LIBS) CLOCK_TRIM_STEP=fix CLOCK_TRIM_FROM=$(1) CLOCK_TRIM_STAGE=$(2) \
+	  $(PNR) flow/clock_trim.tcl)
+	@grep -E '^(clock trim|route|timing):' $(sja_top_layout)/logs/$(2).log
+endef
+
+$(sja_top_layout)/5_3_clock.odb: $(sja_top_layout)/5_3_clock.odb.stamp
+	$(call clock_trim,5_2_fix,5_3_clock,0)
+
+$(sja_top_layout)/5_4_ceiling.odb.stamp: FORCE $(sja_top_layout)/5_3_clock.odb flow/hold_ceiling.tcl $(TOP_ECO_INPUTS)
+	@flow/content_stamp.sh $@ "" $(sja_top_layout)/5_3_clock.odb flow/hold_ceiling.tcl $(TOP_ECO_INPUTS)
+
+$(sja_top_layout)/5_4_ceiling.odb: $(sja_top_layout)/5_4_ceiling.odb.stamp
+	$(call layout_step,sja_top,5_4_ceiling_plan,$(CORNER_LIBS) HOLD_CEILING_STEP=plan $(PNR) flow/hold_ceiling.tcl)
+	@grep '^hold ceiling:' $(sja_top_layout)/logs/5_4_ceiling_plan.log
+	$(call layout_step,sja_top,5_4_ceiling,$(CORNER_LIBS) HOLD_CEILING_STEP=fix $(PNR) flow/hold_ceiling.tcl)
+	@grep -E '^(hold ceiling|route|timing):' $(sja_top_layout)/logs/5_4_ceiling.log
+
+$(sja_top_layout)/5_5_hold.odb.stamp: FORCE $(sja_top_layout)/5_4_ceiling.odb flow/hold_eco.tcl $(TOP_ECO_INPUTS)
+	@flow/content_stamp.sh $@ "" $(sja_top_layout)/5_4_ceiling.odb flow/hold_eco.tcl $(TOP_ECO_INPUTS)
+
+# $(call hold_eco,FROM,STAGE)
+define hold_eco
+	$(call layout_step,sja_top,$(2)_list,$(CORNER_LIBS) HOLD_ECO_STEP=list HOLD_ECO_FROM=$(1) HOLD_ECO_STAGE=$(2) \
+	  $(PNR) flow/hold_eco.tcl)
+	@grep '^hold eco:' $(sja_top_layout)/logs/$(2)_list.log
+	$(call layout_step,sja_top,$(2)_setup,$(CORNER_LIBS) HOLD_ECO_STEP=setup HOLD_ECO_FROM=$(1) HOLD_ECO_STAGE=$(2) \
+	  $(PNR) flow/hold_eco.tcl)
+	$(call layout_step,sja_top,$(2),$(CORNER_LIBS) HOLD_ECO_STEP=fix HOLD_ECO_FROM=$(1) HOLD_ECO_STAGE=$(2) \
+	  $(PNR) flow/hold_eco.tcl)
+	@grep -E '^(hold eco|route|timing):' $(sja_top_layout)/logs/$(2).log
+endef
+
+$(sja_top_layout)/5_5_hold.odb: $(sja_top_layout)/5_5_hold.odb.stamp
+	$(call hold_eco,5_4_ceiling,5_5_hold)
+
+$(sja_top_layout)/5_6_clock.odb.stamp: FORCE $(sja_top_layout)/5_5_hold.odb flow/clock_trim.tcl $(TOP_ECO_INPUTS)
+	@flow/content_stamp.sh $@ "" $(sja_top_layout)/5_5_hold.odb flow/clock_trim.tcl $(TOP_ECO_INPUTS)
+
+$(sja_top_layout)/5_6_clock.odb: $(sja_top_layout)/5_6_clock.odb.stamp
+	$(call clock_trim,5_5_hold,5_6_clock,1)
+
+$(sja_top_layout)/5_7_hold.odb.stamp: FORCE $(sja_top_layout)/5_6_clock.odb flow/hold_eco.tcl $(TOP_ECO_INPUTS)
+	@flow/content_stamp.sh $@ "" $(sja_top_layout)/5_6_clock.odb flow/hold_eco.tcl $(TOP_ECO_INPUTS)
+
+$(sja_top_layout)/5_7_hold.odb: $(sja_top_layout)/5_7_hold.odb.stamp
+	$(call hold_eco,5_6_clock,5_7_hold)
+	$(call layout_step,sja_top,5_7_hold_ceiling_fast,$(CORNER_LIBS) HOLD_CEILING_STEP=report HOLD_CEILING_CORNER=fast \
+	  HOLD_CEILING_REPORT_STAGE=5_7_hold $(PNR) flow/hold_ceiling.tcl)
+	$(call layout_step,sja_top,5_7_hold_ceiling_slow,$(CORNER_LIBS) HOLD_CEILING_STEP=report HOLD_CEILING_CORNER=slow \
+	  HOLD_CEILING_REPORT_STAGE=5_7_hold $(PNR) flow/hold_ceiling.tcl)
+	@grep -h '^hold ceiling:' $(sja_top_layout)/logs/5_7_hold_ceiling_*.log
 
 else
 # RELEASE 1.0'S MAKE
@@ -119,12 +175,13 @@ g900-early-sja_agg g900-early-sja_top: g900-early-%: $(G900)/sources $(G900)/des
 g900-early: g900-early-sja_section g900-early-sja_agg g900-early-sja_top
 
 # THE PROJECT'S CHECKS ON THE GRADE
-# Scan shift through every chain and the floorplan figures on the grade's layouts, the
+# Scan shift through every chain, the floorplan figures and the top's lane clock groups on the
+# grade's layouts, the
 # four-state reset check on the grade's RTL, and flat timing at the grade's clock (func,
 # from constraints/g900) and in scan shift (whose constraints the grade does not change).
 g900-checks: $(G900)/sources
 	@status=0; \
-	for target in check-scan-sja_section check-scan-sja_agg check-scan-sja_top check-figures; do \
+	for target in check-scan-sja_section check-scan-sja_agg check-scan-sja_top check-figures check-clock-groups; do \
 	  $(G900_MAKE) $$target CHECK_STAGE=6_final || status=1; done; \
 	$(MAKE) --no-print-directory check-reset-x RESET_RTL=$(G900)/rtl CHECKS=$(G900)/checks || status=1; \
 	$(G900_MAKE) check-flat-timing FLAT_MODES=func FLAT_SDC_DIR=constraints/g900 FLAT_OUT=$(G900)/checks/flat-timing-func \

@@ -4,21 +4,27 @@ source [file join [file dirname [info script]] common.tcl]
 # Sign-off times each corner in a session of its own. With both corners in one session, as the
 # routing stages have them, hold on paths from ports that count from the mean clock arrival
 # read some 14 ps better at the fast corner than sign-off reads it, so the last repair left a
-# few of them short. This stage reads them as sign-off does, in two steps:
+# few of them short, and setup on lane input paths reads some 20 ps better there than alone.
+# This stage reads both as sign-off does, from stage HOLD_ECO_FROM to HOLD_ECO_STAGE, in three
+# steps:
 #   HOLD_ECO_STEP=list: the fast corner alone; every endpoint whose hold slack is under
-#     hold_eco_margin ps, with that slack, into 5_3_hold.list.
+#     hold_eco_margin ps, with that slack, into HOLD_ECO_STAGE.list.
+#   HOLD_ECO_STEP=setup: the slow corner alone; each listed endpoint's setup slack is added, and
+#     a slower master is listed for the hold cell of an endpoint that can't carry a buffer.
 #   HOLD_ECO_STEP=fix: both corners; each listed endpoint whose setup slack at the slow corner
 #     is at least hold_eco_setup_floor ps gets a hold_eco_buffer in front of its pin. Cells that
 #     stand keep their places, only the new ones are legalized, and only their nets are routed
-#     again. The result is 5_3_hold, which the final stage takes in place of 5_2_fix.
+#     again.
 set step $::env(HOLD_ECO_STEP)
-set list_file $layout_dir/5_3_hold.list
+set from $::env(HOLD_ECO_FROM)
+set stage $::env(HOLD_ECO_STAGE)
+set list_file $layout_dir/$stage.list
 set reports $layout_dir/reports
 
 if {$step eq "list"} {
-  read_tree_stage 5_2_fix {fast}
+  read_tree_stage $from {fast}
   set_layer_ranges
-  read_spef -corner fast $layout_dir/5_2_fix.spef
+  read_spef -corner fast $layout_dir/$from.spef
   set channel [open $list_file w]
   set count 0
   foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
@@ -32,10 +38,69 @@ if {$step eq "list"} {
   exit 0
 }
 
-set flavors [read_tree_stage 5_2_fix {slow fast}]
+if {$step eq "setup"} {
+  read_tree_stage $from {slow}
+  set_layer_ranges
+  read_spef -corner slow $layout_dir/$from.spef
+  set channel [open $list_file]
+  set listed [split [string trim [read $channel]] "\n"]
+  close $channel
+  set db [ord::get_db]
+  set channel [open $list_file w]
+  set slowed 0
+  foreach line $listed {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name hold
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    puts $channel [format "%s %s %.2f" $name $hold $setup]
+
+    # An endpoint whose setup can't carry a buffer may take a slower master for the hold cell
+    # that drives it, the slowest that keeps every path through that cell hold_eco_slow_floor ps
+    # of setup.
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$hold >= 0.5 * $hold_eco_margin || $setup >= $hold_eco_setup_floor || $driver eq "NULL" || \
+        ![string match hold* [[$driver getInst] getName]]} {
+      continue
+    }
+    set cell [$driver getInst]
+    set loads {}
+    foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set original [[$cell getMaster] getName]
+    set chosen $original
+    set slower [lrange $hold_eco_slow_masters [expr {[lsearch -exact $hold_eco_slow_masters $original] + 1}] end]
+    foreach master [lreverse $slower] {
+      $cell swapMaster [$db findMaster $master]
+      set worst Inf
+      foreach load $loads {
+        set worst [expr {min($worst, [get_property $load slack_max])}]
+      }
+      if {$worst >= $hold_eco_slow_floor} {
+        set chosen $master
+        break
+      }
+    }
+    $cell swapMaster [$db findMaster $chosen]
+    if {$chosen ne $original} {
+      puts $channel "slower [$cell getName] $chosen"
+      incr slowed
+    }
+  }
+  close $channel
+  puts "hold eco: setup of [llength $listed] listed endpoints read at the slow corner alone, $slowed hold cells to take a slower master"
+  exit 0
+}
+
+set flavors [read_tree_stage $from {slow fast}]
 set_layer_ranges
 foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/5_2_fix.spef
+  read_spef -corner $corner $layout_dir/$from.spef
 }
 set block [ord::get_db_block]
 
@@ -49,14 +114,19 @@ foreach inst [$block getInsts] {
 }
 
 set added 0
+set slowed 0
 set skipped {}
 foreach line $listed {
   if {$line eq ""} {
     continue
   }
-  lassign $line name hold
+  lassign $line name hold setup
+  if {$name eq "slower"} {
+    [$block findInst $hold] swapMaster [[ord::get_db] findMaster $setup]
+    incr slowed
+    continue
+  }
   set pin [get_pins $name]
-  set setup [get_property $pin slack_max]
   if {$setup < $hold_eco_setup_floor} {
     lappend skipped "$name (hold $hold, setup $setup ps)"
     continue
@@ -68,7 +138,7 @@ foreach line $listed {
     -buffer_name hold_eco -net_name hold_eco_net
   incr added
 }
-puts "hold eco: [llength $listed] endpoints listed, $added buffers added"
+puts "hold eco: [llength $listed] lines listed, $added buffers added, $slowed hold cells slower"
 foreach entry $skipped {
   puts "hold eco: left, for its setup: $entry"
 }
@@ -79,7 +149,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -107,15 +177,15 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-puts "hold eco: [llength $changed] cells new, [dict size $nets] nets routed again"
+puts "hold eco: [llength $changed] cells new or slower, [dict size $nets] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $reports/5_3_hold_drc.rpt -verbose 1
-puts "route: [count_violations $reports/5_3_hold_drc.rpt] violations after the hold eco"
-write_stage 5_3_hold
+detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+puts "route: [count_violations $reports/${stage}_drc.rpt] violations after the hold eco"
+write_stage $stage
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/5_3_hold.spef
+write_spef $layout_dir/$stage.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/5_3_hold.spef
+  read_spef -corner $corner $layout_dir/$stage.spef
 }
-report_corners 5_3_hold {slow fast}
+report_corners $stage {slow fast}
