@@ -109,14 +109,18 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# The lanes' payload and valid input registers take their pins with no logic between, and are
-# clocked 25 ps ahead of the top's mean register arrival at SS (flow/g900/sja_top.tcl): with a
-# zero minimum input delay and 5% of derate on either clock path, hold there then needs no
-# delay cells, whose slow-corner delay the 250 ps between the lane budget and the period
-# can't carry. Their spread about that aim takes a few of them past 5% of the period.
+# The lane registers that take a lane pin stand off the top's mean register arrival on purpose
+# (flow/g900/sja_top.tcl): the key-queue entries 9 ps and the payload and valid input registers
+# 21 ps ahead of it at SS, for hold from a zero minimum input delay, and the write pointer 2 ps
+# behind it, for setup through its increment. Hold on the paths into the entries and input
+# registers still rests on hold cells behind the port buffers. The layout takes such cells out
+# or speeds them up where a path keeps more than 12 ps of hold at FF, as far as a floor of 7 ps
+# allows, since their delay at SS comes out of the 250 ps that the lane budget leaves at the
+# grade's period. The lanes spread about each aim, which takes some of them past 5% of the
+# period.
 [[timing.offset]]
-name = ["g_lane*.u_lane.input_payload*", "g_lane*.u_lane.input_valid*"]
-reason = "lane input registers clocked ahead of the mean on purpose, for hold from a zero minimum input delay without delay cells"
+name = ["g_lane*.u_lane.input_payload*", "g_lane*.u_lane.input_valid*", "g_lane*.u_lane.g_entry*", "g_lane*.u_lane.queue_write_pointer*"]
+reason = "lane registers clocked off the mean on purpose: the entries and input registers ahead of it for hold from a zero minimum input delay with few hold cells, the write pointer behind it for setup through its increment"
 
 [[inserted]]
 hold = { scan_en = 0 }
