@@ -40,3 +40,28 @@ check-clock-groups:
 	  --bar $(CLOCK_GROUPS_BAR)
 
 .PHONY: check-clock-groups
+
+# LANE PATHS
+# A report without a bar: the worst setup at SS and hold at FF of the lane ports' paths and of
+# the paths that the lane register groups launch, and where the entry gates are clocked, on the
+# same inputs as the clock groups.
+LANE_PATHS_OUT ?= $(CLOCK_GROUPS_BUILD)/checks/lane-paths
+
+# $(1) corner
+define lane_paths_session
+  PATHS_CORNER=$(1) THREADS=$(CLOCK_GROUPS_THREADS) \
+  CELL_LIBS="$(CLOCK_GROUPS_LIBS_$(1))" MACRO_LIBS="$(MACRO_LIBS) $(CLOCK_GROUPS_VIEWS_$(1))" \
+  TOP_NETLIST=$(CLOCK_GROUPS_NETLIST) TOP_SPEF=$(CLOCK_GROUPS_SPEF) TOP_SDC=$(CLOCK_GROUPS_SDC) \
+  timeout $(CLOCK_GROUPS_TIMEOUT) $(STA) checks/lane_paths.tcl > $(LANE_PATHS_OUT)/$(1).log 2>&1
+endef
+
+report-lane-paths:
+	@rm -rf $(LANE_PATHS_OUT)
+	@mkdir -p $(LANE_PATHS_OUT)
+	@for file in $(CLOCK_GROUPS_INPUTS); do test -s $$file || { echo "lane paths: missing $$file"; exit 1; }; done
+	@status=0; { $(call lane_paths_session,slow) || status=1; } & { $(call lane_paths_session,fast) || status=1; } & wait; \
+	  grep -h -E '^(slow|fast) ' $(LANE_PATHS_OUT)/slow.log $(LANE_PATHS_OUT)/fast.log | tee $(LANE_PATHS_OUT)/report.txt; \
+	  test $$(grep -c . $(LANE_PATHS_OUT)/report.txt) -eq 18 || { echo "lane paths: a session failed, see $(LANE_PATHS_OUT)"; exit 1; }
+
+.PHONY: report-lane-paths
+
