@@ -190,8 +190,9 @@ Review of the grade's lane revision
 The revision of ``sja_lane`` for the 900 ps grade (specification, section Key-queue load at
 the 900 ps grade) was reviewed by a reader who had only the requirements and the revised
 specification and who worked concrete cases through it. The review reported ten faults, none
-of them serious, and the specification was fixed. Nothing is implemented yet, so each row
-names the test or run that will cover it.
+of them serious, and the specification was fixed. The revision was then built, laid out and
+signed off in release 1.3, and each row names the test or run that covers it there (record
+Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a).
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +211,9 @@ names the test or run that will cover it.
      - Each group's mean must land within 2 ps of its target. The entries move to -9 ps,
        inside the hold limit, and ``lane_key`` closes flat on a ceiling of 12 ps of top FF
        hold on the lane input paths, from the surplus that run 12's key paths carry.
-     - will be covered by the revised top's clock-arrival report per group against the
-       mean, flat SS setup and top FF hold on ``lane_key``
+     - the clock groups check (every group's mean within 1.3 ps of its target at SS), flat
+       SS setup on ``lane_key`` (+10.3 ps) and top FF hold on ``lane_key`` (+1.6 ps); flat
+       FF hold on ``lane_key`` misses by 3.5 ps on one path, listed open
    * - L2
      - The FF move was taken as half the SS move, which the data do not support (the write
        pointer is -1.9 ps at SS and +2.0 ps at FF). At a ratio of 1.0 the key paths fall to
@@ -220,8 +222,9 @@ names the test or run that will cover it.
      - moderate
      - The FF move is budgeted equal to the SS move, and the targets keep top FF hold at
        3.5 ps or more at the late edge of the band.
-     - will be covered by clock arrivals at SS and FF for the four groups and top FF hold
-       on every lane endpoint in the revised top's sign-off
+     - the clock groups check at SS and FF (against run 12 the entries, payload, valid and
+       write pointer groups moved +0.4, +6.3, +3.2 and +2.6 ps at SS and +1.4, +5.0, -0.8 and
+       +2.4 ps at FF) and the top's sign-off, whose hold at FF is met on every lane endpoint
    * - L3
      - Only the capture side of the 2,648 moved registers was budgeted. Every path that
        they launch loses setup at SS, and no figure was given.
@@ -229,7 +232,8 @@ names the test or run that will cover it.
      - A table gives run 12's worst setup of the paths launched by each moved group, at the
        top and flat, and the estimate at the late edge of the band (worst +51.1 ps flat,
        from ``input_valid``).
-     - will be covered by the revised top's SS setup report from those registers
+     - the lane paths report (worst launched setup +74.3 ps from the entries) and flat
+       timing (no path between the top's own registers under +11.7 ps)
    * - L4
      - The grade's bullets in "Clocks and resets" still placed the entries 12 ps and the
        input registers 25 ps ahead, said hold needs no delay cells and gated the entries by
@@ -237,35 +241,38 @@ names the test or run that will cover it.
      - minor
      - The bullets state what holds for release 1.1's grade, point to the revision's
        targets and enable, and say that hold rests on the top's hold repair.
-     - will be covered by the revised top's clock-arrival report and its hold cells on the
-       lane input paths
+     - the clock groups check and the hold ceiling's report of the hold cells on every lane
+       input path
    * - L5
      - The entry gate was placed about 50 ps ahead of its registers and also some 100 ps
        ahead of the mean, and the pointer both at the mean and at +10 ps.
      - minor
      - One position per corner from run 12's reports (70 ps ahead of the mean at SS, 34 ps
        at FF) and the write pointer at its revised target of +2 ps.
-     - will be covered by the revised top's clock-arrival report of the entry gates
+     - the lane paths report of the entry gates' clock pins (64.1 ps ahead of the mean at
+       SS, 36.6 ps at FF)
    * - L6
      - A row sent while the queue is full does not overwrite the oldest entry in the
        revision. It is lost, the next entry takes pin data, the oldest row issues twice and
        ``queue_free`` stands one high.
      - minor
      - The specification states that consequence.
-     - will be covered by the assertion of L8 in every bench run of the grade
+     - the assertion of L8 in every bench run of the grade, and the planted fault
+       ``lane_credit_over_queue``, which the assertion catches
    * - L7
      - "``lane_credit`` is low during the reset" does not stop a sender that kept eight
        credits across the reset from overfilling the queue.
      - minor
      - The reason given is the interface rule that the sender's credit count clears with
        the core reset.
-     - will be covered by ``core_reset`` on the grade's levels
+     - ``core_reset`` in the bench of the grade's three levels, passing on the revised lane
    * - L8
      - The assertion that ``lane_valid`` is never high while ``queue_full`` is had no place.
        A bench-side check would not elaborate against release 1.0's lane.
      - minor
      - The assertion sits in the revised ``sja_lane`` inside the grade's lane patch.
-     - will be covered by every bench run of the grade's three levels
+     - every bench run of the grade's three levels, and the faults check of
+       ``sja_top_g900``, in which the ``workload`` run fails on the assertion
    * - L9
      - Clock power used ``lane_valid`` high in 7.5% of cycles, not the sustained workload
        that the requirements name, the cost table disagreed with it, and 6.49 and 6.51 keys
@@ -274,12 +281,17 @@ names the test or run that will cover it.
      - About 0.11 mW of clock (0.15 mW in all) at 6.49 keys per cycle from the ``workload``
        run, sign-off's whole-run reading of about 0.74 mW kept as a bound, the cost table
        made to match, and 6.51 named as the cycle model's rate.
-     - will be covered by the sign-off power of the revised top
+     - the sign-off power of the revised top: 382.7 mW against 380.7 mW; the 64 gated
+       entry buffers take 187.2 uW against run 12's 14.7 uW, and the entry gates, buffers
+       and 2,240 entry registers 1.49 mW in all, against about 0.74 mW summed the same way
+       in release 1.2's build (not kept), a change of about +0.75 mW beside the estimated
+       0.74 mW
    * - L10
      - The cost table gave candidate 3's area as about 40 cells.
      - minor
      - About 5 um2.
-     - will be covered by the revised top's synthesis area report
+     - the revised top's synthesis: 24,943 cells and 63,718.1 um2 against 24,754 and
+       63,723.0 um2, 4.9 um2 less
 
 The cases that the review worked through and found to hold were these: a full queue, draining
 from full, credits at the limit (``queue_free`` at 0 and 8, a credit pulse and an issue in one

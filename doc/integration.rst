@@ -355,13 +355,16 @@ View                   Clock         Slow, min / max  Typical        Fast
 ``sja_top``            ``ring_clk``  84.5 / 98.5      61.6 / 70.9    48.8 / 57.9
 =====================  ============  ===============  =============  =============
 
-The grade's two partitions are signed off, and its top is not: the entry clock-gate enables
-behind ``lane_valid`` miss setup by up to 12.8 ps at SS at the top (21.9 ps in flat timing,
-where ``lane_key`` and ``lane_payload`` paths also miss by up to 5.7 and 3.6 ps). The miss
-stands in ``signoff/pending`` with its cause, and the README gives the figures. The RTL
-revision that removes it is specified, not implemented (Putney-SJA specification, section
-Key-queue load at the 900 ps grade). It changes no port, cycle or credit at the lanes, and
-only the top is laid out again, in the same outline and pins.
+In release 1.3 the grade's top carries the revised lane (Putney-SJA specification, section
+Key-queue load at the 900 ps grade): the entry gate enables come from the pointer registers,
+and the lane groups stand at the specification's targets against the top's mean (entries -9.9,
+payload input -20.7, valid input -20.8, write pointer +0.7 ps at SS). The top was synthesized
+and laid out again in the same outline, pins, pin order and macro places, and its abstract
+equals release 1.0's. All three grade levels are signed off, with the release bars passing
+(record Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a).
+Flat timing still misses hold on one ``lane_key`` path, by 3.5 ps in func and 5.5 ps in shift.
+The insertion delays in the table above are release 1.2's; the revised top's slow-corner
+``clk`` insertion is 257.9 / 359.2 ps (min / max), and its other corners were not tabled.
 
 Hand-off set
 ------------

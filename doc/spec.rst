@@ -171,6 +171,9 @@ grade: first timing, fixes and sign-off):
   98.8 ps of hold cells at SS (record The 900 ps grade: first timing, fixes and sign-off).
 - The feeds of these groups tap the tree where it passes, through at most two clock buffers,
   and are set against both corners, since a chain of long wires keeps its SS delay at FF.
+- In the revised top each group's feed is trimmed again after routing, on the extracted wires,
+  by the drive of its feed buffer and a trim buffer ahead of it, and once more after the hold
+  ECO, whose wires move the mean. The valid input register has a feed of its own.
 
 The partitions are fed as above; the aggregation partition's registers run about 96 ps
 behind the top's mean at SS in the grade's layout.
@@ -582,6 +585,15 @@ outstanding credit would save nothing, because the sender holds its credits whil
 (``lane_credit`` is high in as many cycles as ``lane_valid`` in that run). These figures are
 estimates, and no power analysis was run on the revision.
 
+Measured in the sign-off power of the revised top (record Release 1.3: the grade's lane
+revision laid out and signed off, at commit 80f058a): the top takes 382.7 mW against 380.7 mW,
+with its clock power at 4.28 mW. The 64 gated entry buffers take 187.2 uW against run 12's
+14.7 uW, 12.7 times the loads, and the entry gates, their buffers and the 2,240 entry registers
+take 1.49 mW in all. The same sum over release 1.2's report gave about 0.74 mW, from a build that
+was not kept, so the change of about +0.75 mW stands beside the estimated 0.74 mW but cannot be
+rebuilt from the 1.3 run alone. The rest of the 2.0 mW rise comes with the new layout and its
+hold cells.
+
 Budgets at 900 ps
 ~~~~~~~~~~~~~~~~~
 
@@ -611,21 +623,28 @@ setup at SS per ps of hold at FF (the HB2 cell of that path, 49.1 ps at SS and 2
 and its HB1 cells give 2.2. The repair stages that placed run 12's cells judged both corners at
 once and at SS read a hold need of some 30 ps on every lane input path (record The 900 ps
 grade: first timing, fixes and sign-off, section First timing of release 1.0's layouts at 900
-ps). How the revised top's settings keep to the ceiling is left to them.
+ps). The revised top keeps to it after routing, in a stage of its own that reads hold at FF
+alone, as sign-off does: a lane register is moved ahead of a hold cell, and a hold cell is
+taken out or given a faster master, wherever the path keeps more than 12 ps of hold, as far as
+a floor of 7 ps allows. The floor is what flat timing needs (below). With it, 828 of the 2,408
+lane input endpoints still keep more than 12 ps at FF, each behind a hold cell whose next
+faster step would take a path through the same cell under the floor, and the most is 19.1 ps
+(record Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a,
+section The lane paths).
 
 The targets move as follows, and the mean of each group over the eight lanes must land within
 2 ps of its target at SS:
 
-====================  ================  ============  ===============  =========  ===========
-Registers             Takes             Target now    Now SS / FF      Revised    Estimated
+====================  ================  ============  ===============  =========  =============
+Registers             Takes             Target now    Now SS / FF      Revised    Measured
                                         (SS)          (mean, ps)       target     SS / FF
-====================  ================  ============  ===============  =========  ===========
-key-queue entries     ``lane_key``      -12           -10.3 / -5.0     -9         -9 / -3.7
-payload input         ``lane_payload``  -25           -27.0 / -12.9    -21        -23 / -9
-valid input           ``lane_valid``    -25           -24.0 / -10.1    -21        -20 / -6
-write pointer         ``lane_valid``    0             -1.9 / +2.0      +2         +2 / +6
-``lane_credit``       drives the pin    tree          +2.0 / +3.0      tree       unchanged
-====================  ================  ============  ===============  =========  ===========
+====================  ================  ============  ===============  =========  =============
+key-queue entries     ``lane_key``      -12           -10.3 / -5.0     -9         -9.9 / -3.6
+payload input         ``lane_payload``  -25           -27.0 / -12.9    -21        -20.7 / -7.9
+valid input           ``lane_valid``    -25           -24.0 / -10.1    -21        -20.8 / -10.9
+write pointer         ``lane_valid``    0             -1.9 / +2.0      +2         +0.7 / +4.4
+``lane_credit``       drives the pin    tree          +2.0 / +3.0      tree       -6.4 / +0.4
+====================  ================  ============  ===============  =========  =============
 
 Positions are clock arrivals against the top's mean register arrival (312.6 ps at SS and
 189.2 ps at FF) in the sign-off of the grade's top (run 12). The payload and valid input
@@ -633,6 +652,16 @@ registers share one target, as now. Each lane keeps its place about its group's 
 run 12, where the lanes' entries spread from 21 ps ahead of the mean to on it at SS. Release
 1.1's trims (to within 5 ps, by delay only) are coarser than this band, so the revised feeds
 need finer ones.
+
+The measured positions are those of the revised top, from the project's clock groups check on
+its final netlist and extraction (mean register arrival 333.9 ps at SS and 204.3 ps at FF,
+record Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a).
+Every group's mean lands within 1.3 ps of its target at SS. On estimated wires the groups had
+come out on target, and on the extracted ones 5 to 25 ps early, so the feeds are trimmed after
+routing. The hold ECO's wires then moved the payload and valid groups 2.6 and 3.0 ps early, so
+those are trimmed again. The lanes still spread about each mean, the entries from -15.3 to -0.7
+ps and the write pointer from -1.4 to +10.3 ps at SS, since a trim can add delay or change a
+feed buffer's drive but not move a late lane's tap.
 
 Flat timing counts the lane budget from the clock pin nearest the whole unit's mean, a
 retirement register of lane 3 at SS, which run 12 clocks 8.3 ps after the top's mean. Lane
@@ -663,6 +692,29 @@ estimated worst slack of each group is then +10.8 and +2.4 ps for ``lane_valid``
 ps flat. Without the ceiling, the clock moves alone would leave ``lane_key`` 6.4 ps,
 ``lane_payload`` 1.7 ps and the write pointer 0.1 ps short flat at the early edge of the band.
 
+The revised top measures as follows (ps), at the top from the sign-off's own timing of each
+endpoint and flat from the project's flat timing (record Release 1.3: the grade's lane revision
+laid out and signed off, at commit 80f058a):
+
+==================  ==============  ==============  =============  =============
+Port group          Setup SS, top   Setup SS, flat  Hold FF, top   Hold FF, flat
+==================  ==============  ==============  =============  =============
+``lane_valid``      +5.0            +11.0           +7.9           +2.8
+``lane_key``        +5.8            +10.3           +1.6           -3.5
+``lane_payload``    +8.9            +13.0           +7.9           +3.6
+``lane_credit``     +11.6           +4.8            +64.4          +69.6
+==================  ==============  ==============  =============  =============
+
+Setup is met everywhere, with less margin at the top than estimated and more flat. Flat timing
+now reads the lane input paths 4 to 6 ps longer for setup and 3.5 to 5 ps shorter for hold than
+the top, and ``lane_credit`` 6.8 ps shorter for setup, the reverse of run 12. As a reference,
+the pin nearest the whole unit's mean now stands some 5 ps ahead of the top's mean. One flat
+hold path misses, ``lane_key[206]`` into an entry of lane 6 (-3.5 ps flat, +1.6 ps at the top).
+That lane's entries stand 8.3 ps later than their group's target after the hold ECO's wires,
+which the trim can't undo, and the path's 18.6 ps of setup at SS can't carry the smallest hold
+buffer, whose delay there is about 20 ps. The entry gate enables keep +340.2 ps of setup, from
+the write pointer.
+
 The registers that move also launch paths, and each of those loses up to 0.95 ps of setup at SS
 per ps of move. The worst setup slack at SS of the paths that each moved group launches, taken
 on the run-12 databases with the sign-off's parasitics at the top and with the flat netlists
@@ -685,20 +737,27 @@ write pointer              read pointer, issue credit      +191.5 /       +179.0
                            count                           +185.9         +173.4
 =========================  ==============================  =============  =============
 
+In the revised top, the lane paths report gives the worst setup at SS of the paths that each
+group launches as +74.3 ps for the entries (from an entry's ``epoch`` to an issue credit
+count), +186.1 ps for the payload input registers, +125.4 ps for the valid input registers (to
+the lane row count) and +79.7 ps for the write pointer, all at the top, on the final netlist
+and the layout's extraction (record Release 1.3: the grade's lane revision laid out and signed
+off, at commit 80f058a). Flat, no path between the top's own registers has less than +11.7 ps
+of setup.
+
 Notes on the estimate:
 
 - The gate enable path starts at the pointer registers. In run 12 its worst setup from the
   write pointer is +437.7 ps at the top and +429.2 ps flat. The revision adds the full
   comparison (about two gates) and moves the write pointer up to 5.9 ps later, so the enable is
-  estimated at about +370 ps of setup. It has no pin in it.
-- No lane endpoint falls under the hold ECO's 3 ps in the estimate, so the ECO adds nothing
-  there. Hold at SS at the top keeps at least +12 ps on every lane input path after the ceiling,
-  counting 2.2 ps of SS hold per ps of FF hold taken out. Hold into the moved registers from the
-  top's own registers is at least +7.4 ps at FF in run 12, on scan-in paths whose setup leaves
-  room for a hold buffer.
-- The revised top has to be synthesized and laid out again, and its hold repair will place its
-  own cells. Every figure here is an estimate and stands until the sign-off of that layout
-  replaces it.
+  estimated at about +370 ps of setup. It has no pin in it. - No lane endpoint falls under the
+  hold ECO's 3 ps in the estimate, so the ECO adds nothing there. Hold at SS at the top keeps
+  at least +12 ps on every lane input path after the ceiling, counting 2.2 ps of SS hold per ps
+  of FF hold taken out. Hold into the moved registers from the top's own registers is at least
+  +7.4 ps at FF in run 12, on scan-in paths whose setup leaves room for a hold buffer. - The
+  revised top was synthesized and laid out again, and its measured figures stand beside the
+  estimates above. The hold ECO added 705 buffers after the ceiling and 249 after the second
+  trim, and hold at SS on the lane input paths is at least +11.3 ps at the top.
 
 Two versions of the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -720,5 +779,7 @@ grade's constraints and sign-off settings do not change. The reason that "RTL fr
 is the top's setup at SS on the entry gate enables in the grade's sign-off.
 
 Release 1.0 must still rebuild byte-equal to the checksums in the grade record (section Release
-1.0 unchanged), and release 1.1's grade stays reproducible from commit 1fb37e6. Neither has been
-shown for the revision, since it has not been built.
+1.0 unchanged), and release 1.1's grade stays reproducible from commit 1fb37e6. Release 1.3
+rebuilt release 1.0 byte-equal from a clean checkout with the revision in place (record Release
+1.3: the grade's lane revision laid out and signed off, at commit 80f058a). Release 1.1's grade
+was not built again.

@@ -222,6 +222,19 @@ synthesized standard cells of the level.
      - 0 at every level
      - release 1.0 as above; grade 28,385 / 10,419 / 24,741
      - unchanged outlines
+   * - `Release 1.3 run <release13_80f058a.rst>`_
+     - 80f058a, clean checkout
+     - release 1.0 (every level, frozen and after the ECO; flat) and the 900 ps grade with the
+       revised lane
+     - release 1.0: SIGNOFF PASS at every level, files byte-equal; grade: SIGNOFF PASS at all
+       three levels, release bars pass at all three; flat timing fails on one hold path
+     - release 1.0 as above; grade +150.1 / +37.7 / +5.0, flat +4.8
+     - 0
+     - release 1.0 as above; grade +10.4 / +9.9 / +1.6 at FF, flat -3.5 (func), -5.5 (shift)
+     - n/a
+     - 0 at every level
+     - release 1.0 as above; grade 28,385 / 10,419 / 24,930
+     - unchanged outlines
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all

@@ -109,16 +109,16 @@ sja_top_eco,wire_length_um,639157
 sja_top_g900,bench_cycles,17037
 sja_top_g900,bench_keys_per_cycle,6.49
 sja_top_g900,bench_survivor_latency_cycles,13
-sja_top_g900,cell_area_um2,5547.43
+sja_top_g900,cell_area_um2,5618.58
 sja_top_g900,core_area_um2,112459
 sja_top_g900,die_area_um2,114008
 sja_top_g900,excepted_endpoints,300
 sja_top_g900,exceptions,16
-sja_top_g900,hold_slack_ns,0.00697
+sja_top_g900,hold_slack_ns,0.001594
 sja_top_g900,max_delays_ns,10.9
 sja_top_g900,period_ns,0.9
-sja_top_g900,power_mw,380.719
-sja_top_g900,setup_slack_ns,-0.012814
-sja_top_g900,synth_cells,24741
+sja_top_g900,power_mw,382.695
+sja_top_g900,setup_slack_ns,0.004975
+sja_top_g900,synth_cells,24930
 sja_top_g900,timed_endpoints,31532
-sja_top_g900,wire_length_um,638158
+sja_top_g900,wire_length_um,637914
