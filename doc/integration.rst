@@ -363,8 +363,8 @@ and laid out again in the same outline, pins, pin order and macro places, and it
 equals release 1.0's. All three grade levels are signed off, with the release bars passing
 (record Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a).
 Flat timing still misses hold on one ``lane_key`` path, by 3.5 ps in func and 5.5 ps in shift.
-The insertion delays in the table above are release 1.2's; the revised top's slow-corner
-``clk`` insertion is 257.9 / 359.2 ps (min / max), and its other corners were not tabled.
+The insertion delays in the table above are release 1.2's. The revised top's stand in its
+views in the hand-off set and are not tabled here.
 
 Hand-off set
 ------------
