@@ -106,8 +106,11 @@ Header bit  Field
 ==========  ==================================================================
 
 A unit that receives a header with status 0 and hop 0 takes the frame, sets the status
-and, for a completed read, puts the read data into the data word. It passes every other
-frame on with the hop count decremented (not below zero) and the rest unchanged.
+and, for a completed read, puts the read data into the data word. Only a read of
+``SNAPSHOT`` or ``NODE_STATUS`` answered ``done`` changes the data word. The unit passes
+every other frame on with the hop count decremented (not below zero) and the rest
+unchanged. A header followed by an idle ring cycle starts no access, and the status that
+it carries means nothing.
 
 ======  =========  ============================================================
 Status  Name       Meaning
@@ -115,7 +118,8 @@ Status  Name       Meaning
 0       untaken    no unit took the frame
 1       done       a ring-side read returned its data, or a core access started
 2       busy       the unit is still crossing an earlier access, nothing was done
-3       error      unknown address, or a core access while the core is in reset
+3       error      unknown ring-side address, a write to ``SNAPSHOT`` or
+                   ``NODE_STATUS``, or a core access while the core is in reset
 ======  =========  ============================================================
 
 Core registers (addresses below ``0x8000``) are reached by a crossing into ``clk``.
@@ -125,13 +129,13 @@ The master then reads ``SNAPSHOT``. Until a crossing has finished, every access 
 unit that would start or read a crossing returns ``busy``. ``NODE_STATUS`` can be read
 at any time. The outcome of the last core access is kept in ``NODE_STATUS``.
 
-===========  ================  ====  ==========================================
+===========  ================  ====  ===========================================================
 Address      Register          Acc   Content
-===========  ================  ====  ==========================================
+===========  ================  ====  ===========================================================
 ``0x0000``   ``MODE``          RW    [1:0] 0 ``IDLE``, 1 ``BUILD``, 2 ``PROBE``
-``0x0001``   ``COMMAND``       W     1 ``CLEAR``, 2 ``FLUSH``
+``0x0001``   ``COMMAND``       W     [1:0] 1 ``CLEAR``, 2 ``FLUSH``
 ``0x0002``   ``STATUS``        R     [0] command pending, [1] drained,
-                                     [2] aggregation ready
+                                     [2] the aggregation partition's clear after reset has ended
 ``0x0010``   ``ROWS_IN``       R     rows accepted on all lanes
 ``0x0011``   ``ROWS_OUT``      R     rows retired
 ``0x0012``   ``SURVIVORS``     R     probe rows that survived
@@ -141,16 +145,16 @@ Address      Register          Acc   Content
 ``0x8000``   ``SNAPSHOT``      R     value of the last core read (ring side)
 ``0x8001``   ``NODE_STATUS``   R     [0] crossing pending, [2:1] last core access:
                                      0 none, 1 done, 2 refused, 3 abandoned
-===========  ================  ====  ==========================================
+===========  ================  ====  ===========================================================
 
-Counters are 32 bits wide, wrap, and are cleared by a core reset. Each counts what
-happened up to two cycles before the snapshot. A write to a read-only or unknown core
-address, a read of ``COMMAND`` or of an unknown core address, a seed write while the unit
-is not ``IDLE`` and drained, a mode value of 3, a command value other than 1 or 2, any
-command or mode change while a command is pending, and a seed read while a command is
-pending are refused. A write to ``SNAPSHOT`` or ``NODE_STATUS`` answers ``error``, and so
-does an unknown ring-side address. ``RECORDS`` counts the end marker too. A refused access changes nothing
-and leaves ``SNAPSHOT`` at zero for a read. Writing the mode that is already in force
+Bits above a register's field are ignored on write and read as zero. Counters are 32
+bits wide, wrap, and are cleared by a core reset. Each counts what happened up to two
+cycles before the snapshot. A write to a read-only or unknown core address, a read of
+``COMMAND`` or of an unknown core address, a seed write while the unit is not ``IDLE``
+and drained, a mode value of 3, a command value other than 1 or 2, any command or mode
+change while a command is pending, and a seed read while a command is pending are
+refused. ``RECORDS`` counts the end marker too. A refused access changes nothing and
+leaves ``SNAPSHOT`` at zero for a read. Writing the mode that is already in force
 changes nothing and is not a command.
 
 Commands and epochs
@@ -167,7 +171,8 @@ until every row of the old epoch on every lane has retired. Then:
   follows. The command ends when the marker has been taken from the result stream.
 - ``CLEAR`` waits until no survivor is left in the top and the aggregation pipelines are
   empty. It then writes zeros to every word of every filter bank (256 cycles) and
-  invalidates every aggregation slot. Partial aggregates that were not flushed are lost.
+  invalidates every aggregation slot. Partial aggregates still in the slots are lost;
+  records already evicted still go out.
   The command ends when every section and the aggregation partition report
   ``cfg_done``.
 
@@ -185,7 +190,9 @@ A core reset alone loses the rows in flight and the survivors in the top, holds
 ``lane_credit`` and ``res_valid`` low, returns the mode to ``IDLE``, the seeds to zero and
 the counters to zero, and leaves the filter contents as they were. The aggregation
 partition then invalidates its 128 slots per bank, which takes 128 cycles, and accepts
-no survivor and no command before that ends. While the core is in reset the ring node
+no survivor and no command before that ends. A mode change written meanwhile takes
+effect at once and its survivors wait; ``CLEAR`` and ``FLUSH`` stay pending until the
+clear ends. While the core is in reset the ring node
 answers core accesses with ``error``. A core access whose crossing is open when a core
 reset arrives is never performed after the reset. It ends with its own outcome
 (``done`` or ``refused``) if the core performed it before the reset, and ``abandoned``
@@ -196,8 +203,9 @@ cleared.
 
 A ring reset alone drops the frame inside the ring node and abandons a crossing in
 progress. Such a write may or may not have taken effect, so the master reads the
-register back. Core registers keep their values. A node leaving ring reset ignores
-words until it has seen an idle ring cycle.
+register back. The ring reset returns ``NODE_STATUS[2:1]`` to none, and core registers
+keep their values. The ring outputs are low from the first ``ring_clk`` edge in ring
+reset. A node leaving ring reset drops words until it has seen an idle ring cycle.
 
 Section partition (``sja_section``)
 -----------------------------------
@@ -306,8 +314,7 @@ Survivors of two groups for one slot          The one that arrives later evicts 
 ``FLUSH`` against survivors                   Every survivor of a row accepted before ``FLUSH`` is in
                                               a record before the marker, every later one after it.
 ``CLEAR`` against ``FLUSH``                   A ``CLEAR`` written while the flush runs is refused.
-``CLEAR`` against survivors                   Older survivors are aggregated before the clear, and
-                                              their aggregates are lost unless flushed first.
+``CLEAR`` against survivors                   Older survivors are aggregated before the clear.
 Ring access to a busy unit                    Returns ``busy`` and does nothing. The master retries.
 Seed write while not idle and drained         Refused.
 Lanes requesting one bank                     Granted in round-robin order from the arbiter's pointer
