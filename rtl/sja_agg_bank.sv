@@ -406,4 +406,20 @@ module sja_agg_bank
     .count      (fifo_count)
   );
 
+  // CHECKS
+  // The checks hold off until a clock edge with reset_n low has reset the registers that they
+  // read, since from power-up those may hold any value. checks_armed is read by the checks
+  // alone, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  skid_overflow : assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
+    !(skid_count == 2'd2 && skid_push && !skid_pop))
+    else $error("sja_agg_bank: survivor taken while the skid buffer is full");
+
 endmodule

@@ -62,4 +62,23 @@ module sja_agg_fifo #(
   assign head_valid = count != '0;
   assign head_data = entry[read_pointer];
 
+  // CHECKS
+  // The checks hold off until a clock edge with reset_n low has reset the registers that they
+  // read, since from power-up those may hold any value. checks_armed is read by the checks
+  // alone, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  fifo_overflow : assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
+    !(count == (POINTER_W+1)'(DEPTH) && push && !pop))
+    else $error("sja_agg_fifo: push while the FIFO is full");
+  fifo_underflow : assert property (@(posedge clk) disable iff (!checks_armed || reset_n !== 1'b1)
+    !(count == '0 && pop))
+    else $error("sja_agg_fifo: pop while the FIFO is empty");
+
 endmodule

@@ -205,4 +205,21 @@ module sja_section_queue
     end
   end
 
+  // CHECKS
+  // The checks hold off until a clock edge with rst_n low has reset the registers that they
+  // read, since from power-up those may hold any value. checks_armed is read by the checks
+  // alone, so synthesis leaves it out.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The top holds a credit for every entry that it sends, so an enqueue always finds a free slot.
+  queue_overflow : assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    enqueue |-> !(&occupied))
+    else $error("sja_section_queue: enqueue while every slot is occupied");
+
 endmodule
