@@ -31,9 +31,16 @@ module sja_top
 );
 
   // RESETS
-  // The synchronizer's output is registered once for the top and once more for each partition,
-  // so every partition gets a synchronous reset from a register placed beside it.
+  // The synchronizer's output is registered once (reset_stage) and once more for each
+  // partition (section_rst_n, agg_rst_n), and each partition registers its pin once more, so
+  // a partition takes the reset three edges after the synchronizer and leaves it on the same
+  // edge as reset_mirror. core_rst_n, which resets the top's own logic, clears at once with
+  // the synchronizer and follows reset_mirror, so the top is in reset whenever a partition is
+  // and leaves it on the same edge: nothing that a partition launched before the reset
+  // reaches the top after it, and the top sends nothing while a partition is still in reset.
   logic core_reset_n_sync;
+  logic reset_stage;
+  logic reset_mirror;
   logic core_rst_n;
   logic [SECTIONS-1:0] section_rst_n;
   logic agg_rst_n;
@@ -52,10 +59,32 @@ module sja_top
   );
 
   always_ff @(posedge clk) begin
-    core_rst_n <= core_reset_n_sync;
-    section_rst_n <= {SECTIONS{core_rst_n}};
-    agg_rst_n <= core_rst_n;
+    reset_stage <= core_reset_n_sync;
+    section_rst_n <= {SECTIONS{reset_stage}};
+    agg_rst_n <= reset_stage;
+    reset_mirror <= reset_stage;
   end
+
+  always_ff @(posedge clk or negedge core_reset_n_sync) begin
+    if (!core_reset_n_sync) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= reset_mirror;
+    end
+  end
+
+  // The result stream shows a record, and the aggregation partition sees it taken, only while
+  // the top is out of reset: a record that waited before a reset is dropped there.
+  logic result_enable;
+  logic agg_res_valid;
+  logic agg_res_ready;
+
+  always_ff @(posedge clk) begin
+    result_enable <= core_rst_n;
+  end
+
+  assign res_valid = agg_res_valid && result_enable;
+  assign agg_res_ready = res_ready && result_enable;
 
   // UNIT CONTROL
   logic [1:0]                  mode;
@@ -399,8 +428,8 @@ module sja_top
     .sv_flush  (sv_flush),
     .sv_group  (sv_group),
     .sv_value  (sv_value),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
+    .res_valid (agg_res_valid),
+    .res_ready (agg_res_ready),
     .res_data  (res_data),
     .cfg_valid (agg_cfg_valid),
     .cfg_op    (agg_cfg_op),
