@@ -4,6 +4,7 @@ module sja_lane_sender
   input  logic         clk,
   input  logic         rst_n,
   input  longint       cycle,
+  input  logic         resetting,         // the next edge comes before the core leaves reset
   input  logic         credit_forbidden,  // reset or IDLE in force
   input  logic [7:0]   lane_credit,
   output logic [7:0]   lane_valid,
@@ -85,9 +86,18 @@ module sja_lane_sender
     return total;
   endfunction
 
+  // RESET
+  // The counts are cleared as rst_n falls, because a pulse shorter than a period may fall
+  // between two clock edges and never be sampled.
+  always @(negedge rst_n) begin
+    for (int lane = 0; lane < LANES; lane++) credits[lane] = 0;
+    accepted_since_reset = 0;
+  end
+
   // LANES
   // Rows and credits are handled at the falling edge: a row driven here is taken at the next
   // rising edge, and a pulse seen here is counted only after this cycle's row was chosen.
+  // Nothing is sent or counted until the core has left reset.
   always @(negedge clk) begin
     logic [7:0]   valid;
     logic [255:0] keys;
@@ -96,10 +106,7 @@ module sja_lane_sender
     keys = lane_key;
     payloads = lane_payload;
 
-    if (!rst_n) begin
-      for (int lane = 0; lane < LANES; lane++) credits[lane] = 0;
-      accepted_since_reset = 0;
-    end else begin
+    if (!resetting) begin
       for (int lane = 0; lane < LANES; lane++) begin
         bit send;
         send = 1'b0;

@@ -5,6 +5,7 @@ module sja_result_monitor
   input  logic         rst_n,
   input  longint       cycle,
   input  logic         armed,             // outputs are judged once reset has acted
+  input  logic         resetting,         // the next edge comes before the core leaves reset
   input  logic         res_valid,
   input  logic [127:0] res_data,
   output logic         res_ready
@@ -22,6 +23,8 @@ module sja_result_monitor
   logic [31:0] random_state = 32'h9e37_79b9;
   int          burst_left = 0;
   bit          burst_on = 1'b1;
+  bit          ready_from_release = 1'b0; // res_ready rises with rst_n
+  logic        ready_register;
 
   // Totals since the last marker, and those that the last marker closed
   longint unsigned open_count [int];
@@ -44,7 +47,9 @@ module sja_result_monitor
   bit           was_valid = 1'b0;
   longint       valid_since = 0;
 
-  initial res_ready = 1'b0;
+  initial ready_register = 1'b0;
+
+  assign res_ready = ready_register || (ready_from_release && rst_n);
 
   function automatic void set_ready(int mode, int unsigned percent = 50);
     ready_mode = mode;
@@ -65,7 +70,7 @@ module sja_result_monitor
     case (ready_mode)
       READY_ALWAYS: return 1'b1;
       READY_LOW: return 1'b0;
-      READY_TOGGLE: return !res_ready;
+      READY_TOGGLE: return !ready_register;
       READY_RANDOM: begin
         random_state = xorshift(random_state);
         return (random_state % 100) < ready_percent;
@@ -142,12 +147,13 @@ module sja_result_monitor
 
   // HANDSHAKE
   // res_ready is driven at the falling edge, so a record is taken at the next rising edge
-  // when res_valid is high now and the new res_ready is high.
+  // when res_valid is high now and the new res_ready is high. No record is taken until the
+  // core has left reset, though the first edge after rst_n falls may still show one.
   always @(negedge clk) begin
     bit ready;
     ready = next_ready();
 
-    if (!rst_n) begin
+    if (resetting) begin
       open_count.delete();
       open_sum.delete();
       records_since_reset = 0;
@@ -155,7 +161,7 @@ module sja_result_monitor
       last_drain_slot = '{-1, -1, -1, -1};
       waiting = 1'b0;
       was_valid = 1'b0;
-      if (armed && res_valid !== 1'b0) fail("res_valid is high while the core is in reset");
+      if (!rst_n && armed && res_valid !== 1'b0) fail("res_valid is high while the core is in reset");
     end else if (armed) begin
       if (res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid is unknown");
       if (waiting) begin
@@ -164,17 +170,17 @@ module sja_result_monitor
           fail($sformatf("res_data changed from %h to %h while the record waited", held_data, res_data));
       end
       if (res_valid === 1'b1 && !was_valid) valid_since = cycle;
-      if (res_valid === 1'b1 && ready) begin
+      if (res_valid === 1'b1 && (ready || ready_from_release)) begin
         take(res_data);
         was_valid = 1'b0;
       end else begin
         was_valid = res_valid === 1'b1;
       end
-      waiting = res_valid === 1'b1 && !ready;
+      waiting = res_valid === 1'b1 && !(ready || ready_from_release);
       held_data = res_data;
     end
 
-    res_ready <= ready;
+    ready_register <= ready;
   end
 
 endmodule

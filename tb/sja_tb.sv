@@ -80,11 +80,70 @@ module sja_tb;
     .scan_out       ()
   );
 
+  // RESET WINDOW
+  // The core leaves reset at the sixth rising edge after rst_n rises. lane_credit and
+  // res_valid must be low at every edge from the second after rst_n falls up to that one,
+  // and the first may still show the value from before. Edges are counted from the pin's
+  // own transitions, so a pulse that falls between two edges is counted too. The outputs are
+  // read at the falling edge for the rising edge that follows it.
+  localparam int RELEASE_EDGES = 6;
+  int           edges_after_fall = 0;      // rising edges since rst_n last fell
+  int           edges_after_rise = 0;      // since it last rose, zero while it is low
+  int           held_edges = 0;
+  logic         resetting;
+  logic         outputs_held;
+  logic         valid_in_window = 1'b0;
+  logic         valid_seen;
+  logic [127:0] record_in_window;
+  string        window_edge;
+
+  always @(negedge rst_n) begin
+    edges_after_fall = 0;
+    edges_after_rise = 0;
+  end
+
+  always @(posedge rst_n) edges_after_rise = 0;
+
+  always @(posedge clk) begin
+    edges_after_fall <= edges_after_fall + 1;
+    if (rst_n) edges_after_rise <= edges_after_rise + 1;
+  end
+
+  assign resetting = !rst_n || edges_after_rise < RELEASE_EDGES;
+  assign outputs_held = resetting && edges_after_fall >= 1;
+
+  function automatic string reset_edge_text();
+    if (!rst_n) return $sformatf("edge %0d after rst_n fell, with rst_n low", edges_after_fall + 1);
+    return $sformatf("edge %0d after rst_n fell and %0d after it rose", edges_after_fall + 1, edges_after_rise + 1);
+  endfunction
+
+  always @(negedge clk) begin
+    valid_in_window = 1'b0;
+    if (armed_once && outputs_held) begin
+      held_edges++;
+      if (lane_credit !== 8'h00) fail($sformatf("lane_credit %b at %s", lane_credit, reset_edge_text()));
+      if (res_valid !== 1'b0) begin
+        valid_in_window = 1'b1;
+        valid_seen = res_valid;
+        record_in_window = res_data;
+        window_edge = reset_edge_text();
+      end
+    end
+  end
+
+  // res_ready comes from the bench, so whether the record is taken is read at the edge itself
+  always @(posedge clk) begin
+    if (valid_in_window)
+      fail($sformatf("res_valid %b at %s%s", valid_seen, window_edge,
+                     res_ready === 1'b1 ? $sformatf(", and record %h is taken there", record_in_window) : ""));
+  end
+
   // AGENTS
   bit   idle_known = 1'b1;                 // IDLE is in force, so no credit may come
   logic credit_forbidden;
 
-  assign credit_forbidden = armed && (rst_n ? idle_known : reset_settled);
+  // The first edge after rst_n falls may still show a credit from before
+  assign credit_forbidden = armed && edges_after_fall != 0 && (rst_n ? idle_known : reset_settled);
 
   sja_tb_model model = new();
 
@@ -92,6 +151,7 @@ module sja_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .cycle            (cycle),
+    .resetting        (resetting),
     .credit_forbidden (credit_forbidden),
     .lane_credit      (lane_credit),
     .lane_valid       (lane_valid),
@@ -104,6 +164,7 @@ module sja_tb;
     .rst_n     (rst_n),
     .cycle     (cycle),
     .armed     (armed),
+    .resetting (resetting),
     .res_valid (res_valid),
     .res_data  (res_data),
     .res_ready (res_ready)
@@ -1974,6 +2035,247 @@ module sja_tb;
     contend(3'd2, 3'd0, 24);
   endtask
 
+  // RUN: RESET PULSE
+  // A pulse starts a fraction of a period after a rising edge of clk. The phase moves by up
+  // to 0.05 of a period with the seed, which keeps each pulse on the same side of every edge.
+  int pulses = 0;
+
+  task automatic reset_pulse(real phase, real width, bit ready_at_release = 1'b0);
+    real start;
+    start = phase + real'(random_word() % 50) / 1000.0;
+    @(posedge clk);
+    #(period_ns * start * 1ns);
+    rst_n = 1'b0;
+    idle_known = 1'b1;
+    mode_now = MODE_IDLE;
+    sender.drop_pending();
+    model.clear_seeds();
+    monitor.ready_from_release = ready_at_release;
+    #(period_ns * width * 1ns);
+    rst_n = 1'b1;
+    core_release_cycle = cycle;
+    after_core_reset();
+    pulses++;
+    $display("rst_n low from %0.2f for %0.2f periods, released in cycle %0d", start, width, cycle);
+  endtask
+
+  // The ring node answers error until it sees the core out of reset, so the first core write
+  // is repeated until it is taken.
+  task automatic write_after_reset(logic [15:0] address, logic [31:0] value);
+    logic [1:0] status;
+    logic [1:0] result;
+    int         tries;
+    tries = 0;
+    do begin
+      ring.write(address, value, status);
+      tries++;
+    end while (status == RING_ERROR && tries < 50);
+    if (status != RING_DONE) begin
+      fail($sformatf("write of %h to %h after reset answered status %0d", value, address, status));
+      return;
+    end
+    ring.outcome(result);
+    if (result != OUTCOME_DONE)
+      fail($sformatf("write of %h to %h after reset ended with outcome %0d", value, address, result));
+  endtask
+
+  // The key is drawn before the value, since simulators may evaluate arguments in any order
+  function automatic void send_random_probe(int lane, logic [13:0] group);
+    logic [31:0] key;
+    key = random_word();
+    send_probe(lane, key, group, random_word());
+  endfunction
+
+  task automatic mode_after_reset(logic [1:0] mode);
+    idle_known = 1'b0;
+    write_after_reset(REG_MODE, 32'(mode));
+    mode_now = mode;
+  endtask
+
+  // Rows 29 to 31 alone steer key bits [31:29] to the bank, so lane l can keep bank l busy
+  task automatic write_bank_seeds();
+    logic [16:0] previous [4][32];
+    previous = model.seeds;
+    for (int section = 0; section < SECTIONS; section++)
+      for (int row = 29; row < SEED_ROWS; row++) model.set_seed(section, row, 17'(1) << (row - 15));
+    write_after_reset(seed_address(0, 29), 32'(model.seeds[0][29]));
+    previous[0][29] = model.seeds[0][29];
+    write_changed_seeds(previous);
+  endtask
+
+  task automatic wait_rows_sent(string label, int limit);
+    int waited;
+    waited = 0;
+    while (sender.pending_rows() != 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (sender.pending_rows() != 0) begin
+      string unsent;
+      unsent = "";
+      for (int lane = 0; lane < LANES; lane++) unsent = {unsent, $sformatf(" %0d", sender.pending[lane].size())};
+      fail($sformatf("%s: rows of lanes 0-7 still unsent after %0d cycles:%s", label, limit, unsent));
+      sender.drop_pending();
+    end
+  endtask
+
+  // Every row sent since the reset must retire, and the counters must agree with the sender
+  task automatic check_rows_retired(string label);
+    logic [31:0] status;
+    logic [31:0] rows_in;
+    logic [31:0] rows_out;
+    int          tries;
+    wait_credits_full(1000);
+    tries = 0;
+    do begin
+      read_register(REG_STATUS, status);
+      tries++;
+    end while ((!status[STATUS_DRAINED] || status[STATUS_PENDING]) && tries < 20);
+    read_register(REG_ROWS_IN, rows_in);
+    read_register(REG_ROWS_OUT, rows_out);
+    $display("%s: ROWS_IN %0d ROWS_OUT %0d, %0d rows sent since the reset", label, rows_in, rows_out,
+             sender.accepted_since_reset);
+    if (!status[STATUS_DRAINED] || status[STATUS_PENDING]) fail($sformatf("%s: unit not drained (STATUS %h)", label, status));
+    if (rows_in != rows_out) fail($sformatf("%s: ROWS_IN %0d differs from ROWS_OUT %0d", label, rows_in, rows_out));
+    if (rows_in != 32'(sender.accepted_since_reset))
+      fail($sformatf("%s: ROWS_IN %0d, but %0d rows were sent since the reset", label, rows_in, sender.accepted_since_reset));
+  endtask
+
+  // After a failed check a long reset brings the unit back, so that the next pulse is
+  // judged alone.
+  task automatic recover(logic [1:0] mode);
+    $display("long core reset after a failed check");
+    core_reset(24);
+    model.clear_seeds();
+    wait_core_ready();
+    set_mode(mode);
+  endtask
+
+  task automatic test_reset_pulse();
+    real         queued_phase [4] = '{0.10, 0.55, 0.20, 0.70};
+    real         queued_width [4] = '{0.30, 0.30, 0.70, 0.60};
+    real         waiting_phase [6] = '{0.58, 0.12, 0.40, 0.80, 0.30, 0.45};
+    real         waiting_width [6] = '{0.33, 0.60, 1.00, 1.40, 2.00, 4.50};
+    real         flowing_phase [4] = '{0.70, 0.10, 0.55, 0.30};
+    logic [31:0] value;
+    watchdog_cycles = cycle + 80000;
+    start_unit();
+
+    // The seeds stay zero, so every key has index 0 in every section and one build makes
+    // every probe survive.
+    set_mode(MODE_BUILD);
+    send_build(0, random_word());
+    wait_sent();
+    set_mode(MODE_PROBE);
+
+    // ROWS QUEUED FOR BANK 0
+    foreach (queued_phase[trial]) begin
+      string label;
+      int    errors_before;
+      label = $sformatf("pulse %0d, rows queued for bank 0", pulses + 1);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int row = 0; row < 260; row++) send_random_probe(lane, 14'(random_word()));
+      wait_cycles(150 + int'(random_word() % 101));
+      errors_before = errors;
+      reset_pulse(queued_phase[trial], queued_width[trial]);
+      mode_after_reset(MODE_PROBE);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int row = 0; row < 80; row++) send_random_probe(lane, 14'((row % 8) * 8 + lane));
+      wait_rows_sent(label, 3000);
+      check_rows_retired(label);
+      if (errors == errors_before) flush_and_check(label);
+      else recover(MODE_PROBE);
+    end
+
+    // A RECORD WAITING ON THE RESULT STREAM
+    // The second survivor evicts the first from their shared slot, and the eviction record
+    // waits with res_ready low until the reset. res_ready then rises with rst_n.
+    foreach (waiting_phase[trial]) begin
+      string       label;
+      logic [13:0] first;
+      logic [13:0] second;
+      int          waited;
+      int          errors_before;
+      label = $sformatf("pulse %0d, record waiting", pulses + 1);
+      first = {5'(1 + trial), 7'(40 + trial), 2'(trial)};
+      second = {5'(17 + trial), 7'(40 + trial), 2'(trial)};
+      monitor.set_ready(2);
+      send_random_probe(trial % LANES, first);
+      wait_rows_sent(label, 200);
+      wait_cycles(60);
+      send_random_probe((trial + 3) % LANES, second);
+      wait_rows_sent(label, 200);
+      waited = 0;
+      while (res_valid !== 1'b1 && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (res_valid !== 1'b1 || record_group(res_data) != first)
+        fail($sformatf("%s: no eviction record of group %h waits on the result stream (res_valid %b, res_data %h)",
+                       label, first, res_valid, res_data));
+      wait_cycles(3 + trial);
+      monitor.log.delete();
+      monitor.keep_log = 1'b1;
+      errors_before = errors;
+      reset_pulse(waiting_phase[trial], waiting_width[trial], 1'b1);
+      monitor.set_ready(0);
+      mode_after_reset(MODE_PROBE);
+      read_register(REG_RECORDS, value);
+      if (value != 0) fail($sformatf("%s: RECORDS reads %0d after the reset, before any new record", label, value));
+      foreach (monitor.log[position])
+        fail($sformatf("%s: record %h of group %h taken in cycle %0d, %0d cycles after rst_n rose, before any row was sent",
+                       label, monitor.log[position].data, record_group(monitor.log[position].data),
+                       monitor.log[position].cycle, monitor.log[position].cycle - core_release_cycle));
+      monitor.keep_log = 1'b0;
+      monitor.ready_from_release = 1'b0;
+
+      // The slot's groups again, and a group of another slot from every lane
+      send_random_probe(0, first);
+      send_random_probe(1, second);
+      for (int lane = 0; lane < LANES; lane++) send_random_probe(lane, 14'(600 + lane * 4 + trial % 4));
+      wait_rows_sent(label, 400);
+      if (errors == errors_before) flush_and_check(label);
+      else recover(MODE_PROBE);
+    end
+
+    // CREDITS FLOWING
+    // Lane l builds keys of bank l, so credits come back on several lanes in every cycle
+    set_mode(MODE_IDLE);
+    wait_drained();
+    write_bank_seeds();
+    set_mode(MODE_BUILD);
+    foreach (flowing_phase[trial]) begin
+      string  label;
+      longint credits_before;
+      int     traffic;
+      int     errors_before;
+      label = $sformatf("pulse %0d, credits flowing", pulses + 1);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int row = 0; row < 200; row++) send_build(lane, steered_key(3'(lane)));
+      wait_cycles(40);
+      credits_before = sender.credits_seen;
+      traffic = 40 + int'(random_word() % 40);
+      wait_cycles(traffic);
+      $display("%s: %0d credits in %0d cycles before the reset", label, sender.credits_seen - credits_before, traffic);
+      if (sender.credits_seen - credits_before < longint'(traffic))
+        fail($sformatf("%s: fewer credits than cycles before the reset", label));
+      errors_before = errors;
+      reset_pulse(flowing_phase[trial], 0.5);
+      write_bank_seeds();
+      mode_after_reset(MODE_BUILD);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int row = 0; row < 16; row++) send_build(lane, steered_key(3'(lane + row)));
+      wait_rows_sent(label, 400);
+      check_rows_retired(label);
+      if (errors != errors_before) begin
+        recover(MODE_IDLE);
+        write_bank_seeds();
+        set_mode(MODE_BUILD);
+      end
+    end
+    $display("reset pulses: %0d, edges with lane_credit and res_valid held low: %0d", pulses, held_edges);
+  endtask
+
   // RUN SELECTION
   // Each run has its own process, which keeps every process small enough for the
   // simulators' compilers.
@@ -1989,7 +2291,7 @@ module sja_tb;
     void'($value$plusargs("cases=%s", case_folder));
     $display("run %s", test_name);
     if (!(test_name inside {"workload", "double_grant", "epoch", "flush", "ring", "core_reset", "ring_reset",
-                            "hot_group", "clear", "aliasing", "contention", "starvation"}))
+                            "hot_group", "clear", "aliasing", "contention", "starvation", "reset_pulse"}))
       give_up($sformatf("unknown run %s", test_name));
     configured = 1'b1;
     wait (run_ended);
@@ -2041,6 +2343,7 @@ module sja_tb;
     wait (configured);
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_reset_pulse();
       run_ended = 1'b1;
     end
   end
@@ -2089,6 +2392,14 @@ module sja_tb;
     wait (configured);
     if (test_name == "contention") begin
       test_contention();
+      run_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (configured);
+    if (test_name == "reset_pulse") begin
+      test_reset_pulse();
       run_ended = 1'b1;
     end
   end
