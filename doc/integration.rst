@@ -187,8 +187,15 @@ two-stage synchronizers in the top (``sja_reset_sync``, instance ``u_core_reset_
 ``clk`` and ``u_ring_reset_sync`` on ``ring_clk``), two clock edges after the pin rises. The
 release needs the clock running. The core reset is registered once more in the top, then
 once for each partition, and again at each partition's ``rst_n`` pin, where core registers
-use it as a synchronous reset. The constraints bound the path from each reset pin to one
-period (1,000 ps in func, 10,000 ps in shift) without clock latency and with no hold check.
+use it as a synchronous reset. The top's own registers take their reset from ``core_rst_n``,
+which clears at once with the synchronizer and is released on the same edge as the
+partitions' pin registers. So the core takes a reset at the first rising edge of ``clk``
+that the fall of ``rst_n`` reaches, and the top and every partition leave it together at the
+sixth rising edge after ``rst_n`` rises. ``lane_credit`` and ``res_valid`` are low at every
+rising edge from the second after the fall up to and including that sixth edge, and the
+first may still show the value from before the reset. The constraints bound the path from
+each reset pin to one period (1,000 ps in func, 10,000 ps in shift) without clock latency
+and with no hold check.
 
 Register ring
 -------------
@@ -239,8 +246,9 @@ Lane credits at reset
 The lane protocol is given in the interface note, section Lanes and credits. Around a core
 reset it behaves as follows:
 
-- While the core is in reset, ``lane_credit`` stays low on every lane, and so does
-  ``res_valid``.
+- ``lane_credit`` and ``res_valid`` are held low around a core reset at the edges given in
+  section Clocks and resets. The sender counts no credit, and the receiver takes no
+  record, before the seventh rising edge of ``clk`` after ``rst_n`` rises.
 - After release the mode is ``IDLE``, and no credit is sent until the ring master writes
   ``BUILD`` or ``PROBE`` to ``MODE``. Credits then flow on a lane while a key-queue entry
   (8 per lane) and a ring slot (32 per lane) are free for every credit outstanding.

@@ -51,8 +51,8 @@ After a core reset the sender holds no credits, and the sender's count must be
 cleared together with the unit's core reset. The unit sends a credit for a lane only
 while the mode is ``BUILD`` or ``PROBE``, and only while a key-queue entry (8 per lane)
 and a ring slot (32 per lane) are free for every credit outstanding. A row sent on a
-valid credit is never refused, whatever the mode. ``lane_credit`` stays low while the
-core is in reset. A credit may be used at the earliest in the cycle after its pulse.
+valid credit is never refused, whatever the mode. A credit may be used at the earliest in
+the cycle after its pulse. Section Resets gives the edges around a core reset.
 
 A row takes the operation of the mode in which it is accepted (``BUILD`` builds,
 ``PROBE`` probes) and the command epoch then current. A row accepted while the mode is
@@ -68,7 +68,7 @@ Result stream
 ~~~~~~~~~~~~~
 
 ``res_valid`` stays high with ``res_data`` unchanged until the record is taken.
-``res_ready`` may change in any cycle. ``res_valid`` is low while the core is in reset.
+``res_ready`` may change in any cycle.
 
 ================  ==========================================================
 Bits              Field
@@ -183,11 +183,18 @@ no command is pending.
 Resets
 ~~~~~~
 
-``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through their own
-synchronizers, two clock edges after the pin rises.
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously, by a low pulse of any width, and
+released through their own synchronizers, two clock edges after the pin rises. The core
+leaves reset at the sixth rising edge of ``clk`` after ``rst_n`` rises. ``lane_credit`` and
+``res_valid`` are low at every rising edge of ``clk`` from the second after ``rst_n`` falls up
+to and including that sixth edge. The first edge after the fall can still show the value
+from before the reset, also where ``rst_n`` has risen again before it, so the sender counts no
+credit and the receiver takes no record before the seventh edge after ``rst_n`` rises. From
+that edge on, nothing launched before the reset shows at a port. Edges count from the first
+one that the fall reaches, and the path from the pin is bounded to one clock period.
 
-A core reset alone loses the rows in flight and the survivors in the top, holds
-``lane_credit`` and ``res_valid`` low, returns the mode to ``IDLE``, the seeds to zero and
+A core reset alone loses the rows in flight, the survivors in the top and the records not
+yet taken from the result stream, returns the mode to ``IDLE``, the seeds to zero and
 the counters to zero, and leaves the filter contents as they were. The aggregation
 partition then invalidates its 128 slots per bank, which takes 128 cycles, and accepts
 no survivor and no command before that ends. A mode change written meanwhile takes

@@ -112,7 +112,14 @@ two-stage synchronizers (``sja_sync``).
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through their own
 reset synchronizers (``sja_reset_sync``) in the top. Core registers use synchronous
 reset, because no ASAP7 scan flop has an asynchronous reset. Each partition gets the
-core reset from a register of its own in the top and registers it again at its pin.
+core reset from a register of its own in the top and registers it again at its pin. The
+top's own registers are reset from ``core_rst_n``, which is cleared asynchronously by the
+synchronizer's output and released from a copy of the partitions' reset registers. So the
+top enters reset at the first edge after ``rst_n`` falls and leaves it on the same edge as
+the partitions, and nothing that a partition launched before the reset reaches the top
+after it. Like the synchronizers, ``core_rst_n`` is left off the scan chains. The result
+stream is gated by a register that follows ``core_rst_n``, so ``res_valid`` is low, and the
+aggregation partition sees no record taken, while the top is in reset.
 A clock gate in front of registers with a reset value has the core reset in its
 enable, so those registers are reset too. Registers that carry only data behind a
 valid bit (key-queue entries, issue and survivor payloads, result FIFO entries) have
