@@ -59,6 +59,11 @@ endef
 # The top takes each partition's routed views: its abstract and its Liberty of every corner.
 PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(BUILD)/$(level)/views/$(level),.lef _slow.lib _typical.lib _fast.lib))
 
+# Release 1.0's top is finished from its hold ceiling stage (HOLD CEILING AT THE TOP, below).
+ifeq ($(GRADE),)
+FINISH_FROM_sja_top := 5_4_ceiling
+endif
+
 # A level that this build does not lay out (LAID_OUT) has its final database from elsewhere.
 $(foreach level,$(LEVELS),$(eval $(level)_layout := $(BUILD)/$(level)/layout))
 $(foreach level,$(filter $(LAID_OUT),$(PARTITIONS)),$(eval $(call layout_rules,$(level),partition)))
@@ -167,6 +172,27 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib : $(BUILD)/$(1)/views/$(1)_$(2).lib.stamp
 endef
 
 EMPTY_CELLS := fake(ram|regfile)_.*
+
+# HOLD CEILING AT THE TOP
+# The routed top loses hold cells on the lane input paths where a path keeps more hold at the fast
+# corner than its flat setup can spare (flow/hold_ceiling.tcl, settings in flow/sja_top_ceiling.tcl).
+# The 900 ps grade runs the same stage after a clock trim, in rules of its own (flow/grade.mk).
+ifeq ($(GRADE),)
+TOP_CEILING_INPUTS := flow/common.tcl flow/sja_top.tcl flow/sja_top_ceiling.tcl $(CONSTRAINTS)/sja_top.func.sdc $(LAYOUT_INPUTS_sja_top)
+TOP_CEILING = HOLD_CEILING_FROM=5_2_fix HOLD_CEILING_SETTINGS=flow/sja_top_ceiling.tcl
+
+$(sja_top_layout)/5_4_ceiling.odb.stamp: FORCE $(sja_top_layout)/5_2_fix.odb flow/hold_ceiling.tcl $(TOP_CEILING_INPUTS)
+	@flow/content_stamp.sh $@ "" $(sja_top_layout)/5_2_fix.odb flow/hold_ceiling.tcl $(TOP_CEILING_INPUTS)
+
+$(sja_top_layout)/5_4_ceiling.odb: $(sja_top_layout)/5_4_ceiling.odb.stamp
+	$(call layout_step,sja_top,5_4_ceiling_plan,$(CORNER_LIBS) $(TOP_CEILING) HOLD_CEILING_STEP=plan $(PNR) flow/hold_ceiling.tcl)
+	@grep '^hold ceiling:' $(sja_top_layout)/logs/5_4_ceiling_plan.log
+	$(call layout_step,sja_top,5_4_ceiling,$(CORNER_LIBS) $(TOP_CEILING) HOLD_CEILING_STEP=fix $(PNR) flow/hold_ceiling.tcl)
+	@grep -E '^(hold ceiling|route|timing):' $(sja_top_layout)/logs/5_4_ceiling.log
+	$(call layout_step,sja_top,5_4_ceiling_report_fast,$(CORNER_LIBS) $(TOP_CEILING) HOLD_CEILING_STEP=report \
+	  HOLD_CEILING_CORNER=fast HOLD_CEILING_REPORT_STAGE=5_4_ceiling $(PNR) flow/hold_ceiling.tcl)
+	@grep -h '^hold ceiling:' $(sja_top_layout)/logs/5_4_ceiling_report_fast.log
+endif
 
 $(foreach level,$(filter $(LAID_OUT),$(PARTITIONS)),$(eval $(call routing_rules,$(level))))
 $(eval $(call routing_rules,sja_top,$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/layout/6_final.gds)))

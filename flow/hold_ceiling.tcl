@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 # their hold cells, or gives the cells a faster master, until no such path keeps more than
 # hold_ceiling ps of hold at the fast corner, and none falls under hold_ceiling_floor ps. It
 # runs in three steps:
-#   HOLD_CEILING_STEP=plan: 5_3_clock at the fast corner alone, as sign-off reads it; each edit is
+#   HOLD_CEILING_STEP=plan: stage HOLD_CEILING_FROM (5_3_clock by default) at the fast corner alone, as sign-off reads it; each edit is
 #     tried on the timing graph and kept if the paths that it touches stay above the floor. The
 #     edits go into 5_4_ceiling.edits.
 #   HOLD_CEILING_STEP=fix: both corners; the edits are made, only changed cells are legalized,
@@ -15,6 +15,13 @@ source [file join [file dirname [info script]] common.tcl]
 #   HOLD_CEILING_STEP=report: one corner alone, the hold of every lane input endpoint at a
 #     stage (HOLD_CEILING_REPORT_STAGE), and the hold cells on its path.
 set step $::env(HOLD_CEILING_STEP)
+set from 5_3_clock
+if {[info exists ::env(HOLD_CEILING_FROM)]} {
+  set from $::env(HOLD_CEILING_FROM)
+}
+if {[info exists ::env(HOLD_CEILING_SETTINGS)]} {
+  source $::env(HOLD_CEILING_SETTINGS)
+}
 set edits_file $layout_dir/5_4_ceiling.edits
 set reports $layout_dir/reports
 
@@ -114,9 +121,9 @@ proc sta_pin {iterm} {
 }
 
 if {$step eq "plan"} {
-  read_tree_stage 5_3_clock {fast}
+  read_tree_stage $from {fast}
   set_layer_ranges
-  read_spef -corner fast $layout_dir/5_3_clock.spef
+  read_spef -corner fast $layout_dir/$from.spef
   set block [ord::get_db_block]
   set db [ord::get_db]
   set least [expr {$hold_ceiling_floor + $hold_ceiling_allowance}]
@@ -131,6 +138,14 @@ if {$step eq "plan"} {
   set endpoints {}
   foreach port [ceiling_ports] {
     lappend endpoints {*}[lmap pin [ceiling_endpoints [$port getNet]] {get_full_name $pin}]
+  }
+
+  # Registers that a port reaches through logic, named in hold_ceiling_registers, have their hold
+  # cells behind that logic.
+  if {[info exists hold_ceiling_registers]} {
+    foreach pattern $hold_ceiling_registers {
+      lappend endpoints {*}[lmap pin [get_pins $pattern/D] {get_full_name $pin}]
+    }
   }
   foreach endpoint $endpoints {
     set pin [get_pins $endpoint]
@@ -243,10 +258,10 @@ if {$step eq "report"} {
   exit 0
 }
 
-set flavors [read_tree_stage 5_3_clock {slow fast}]
+set flavors [read_tree_stage $from {slow fast}]
 set_layer_ranges
 foreach corner {slow fast} {
-  read_spef -corner $corner $layout_dir/5_3_clock.spef
+  read_spef -corner $corner $layout_dir/$from.spef
 }
 set block [ord::get_db_block]
 set db [ord::get_db]

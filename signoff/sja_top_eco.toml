@@ -12,7 +12,7 @@ gds = "build/eco/sja_top/6_final.gds"
 # that equals the final layout, so the start is the same top's routed database before fill,
 # which the final layout differs from by fill alone.
 [frozen]
-start = "build/sja_top/layout/5_2_fix.def"
+start = "build/sja_top/layout/5_4_ceiling.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "the section ECO keeps the partition's outline, pins and port timing, so the top is not changed"
