@@ -61,11 +61,13 @@ set hold_ceiling_masters {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7
   BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 
 # HOLD ECO
-# Then, and again after the second clock trim, endpoints under 7 ps of hold at the fast corner
-# alone, as sign-off reads it, get an SLVT buffer in front of them where setup at the slow corner
-# alone keeps 25 ps, a little more than the buffer's own delay there. The margin is the hold
-# ceiling's floor, which flat timing needs.
-set hold_eco_margin 7.0
+# Then, and again after the second clock trim, endpoints under 12 ps of hold at the fast corner
+# alone get an SLVT buffer in front of them where setup at the slow corner alone keeps 25 ps, a
+# little more than the buffer's own delay there. The router reads these paths up to 10 ps above
+# sign-off's reading (lane_key[229] into lane 7's entry 1: 8.8 ps against -1.5 ps at stage
+# 5_7_hold, where the two take different registers as the mean clock arrival and the gated entry
+# clocks differ by 5 ps in extraction), so the margin is the hold ceiling's floor and that gap.
+set hold_eco_margin 12.0
 set hold_eco_buffer BUFx2_ASAP7_75t_SL
 set hold_eco_setup_floor 25.0
 
