@@ -7,8 +7,9 @@ source [file join [file dirname [info script]] common.tcl]
 # few of them short, and setup on lane input paths reads some 20 ps better there than alone.
 # This stage reads both as sign-off does, from stage HOLD_ECO_FROM to HOLD_ECO_STAGE, in three
 # steps:
-#   HOLD_ECO_STEP=list: the fast corner alone; every endpoint whose hold slack is under
-#     hold_eco_margin ps, with that slack, into HOLD_ECO_STAGE.list.
+#   HOLD_ECO_STEP=list: the fast corner alone; every register pin whose hold slack is under
+#     hold_eco_margin ps, with that slack, into HOLD_ECO_STAGE.list. Output ports are left to
+#     their own budgets.
 #   HOLD_ECO_STEP=setup: the slow corner alone; each listed endpoint's setup slack is added, and
 #     a slower master is listed for the hold cell of an endpoint that can't carry a buffer.
 #   HOLD_ECO_STEP=fix: both corners; each listed endpoint whose setup slack at the slow corner
@@ -30,6 +31,9 @@ if {$step eq "list"} {
   foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max $hold_eco_margin] {
     set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
     puts $channel [format "%s %.2f" [get_full_name $pin] [get_property $path slack]]
     incr count
   }
