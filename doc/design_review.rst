@@ -66,7 +66,8 @@ First review
      - serious
      - The sender starts with no credits and the unit grants them only after reset
        while a mode is in force. A node leaving reset waits for an idle ring cycle.
-     - ``core_reset``, ``ring_reset``
+     - ``core_reset``, which ends with ``reset_pulse`` (short ``rst_n`` pulses with rows
+       queued, a record waiting and credits flowing), and ``ring_reset``
    * - R7
      - A 30 um south strip had about 780 usable M4 and M6 tracks at its busiest cut
        against about 1,016 wires.
@@ -191,8 +192,10 @@ The revision of ``sja_lane`` for the 900 ps grade (specification, section Key-qu
 the 900 ps grade) was reviewed by a reader who had only the requirements and the revised
 specification and who worked concrete cases through it. The review reported ten faults, none
 of them serious, and the specification was fixed. The revision was then built, laid out and
-signed off in release 1.3, and each row names the test or run that covers it there (record
-Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a).
+signed off in release 1.3 (record Release 1.3: the grade's lane revision laid out and signed
+off, at commit 80f058a) and laid out again with the core reset repair in release 1.4. Each row
+names the test or run that covers it, with the figures of release 1.4's run (record Release
+1.4: the core reset repaired, laid out and signed off, at commit 5915253).
 
 .. list-table::
    :header-rows: 1
@@ -211,9 +214,10 @@ Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058
      - Each group's mean must land within 2 ps of its target. The entries move to -9 ps,
        inside the hold limit, and ``lane_key`` closes flat on a ceiling of 12 ps of top FF
        hold on the lane input paths, from the surplus that run 12's key paths carry.
-     - the clock groups check (every group's mean within 1.3 ps of its target at SS), flat
-       SS setup on ``lane_key`` (+10.3 ps) and top FF hold on ``lane_key`` (+1.6 ps); flat
-       FF hold on ``lane_key`` misses by 3.5 ps on one path, listed open
+     - the clock groups check (every group's mean within 1.0 ps of its target at SS), flat
+       SS setup on ``lane_key`` (+6.3 ps), top FF hold on ``lane_key`` (+3.0 ps) and flat FF
+       hold on ``lane_key`` (+1.4 ps) in func; in scan shift flat FF hold misses by up to
+       2.9 ps on lane input paths, listed open
    * - L2
      - The FF move was taken as half the SS move, which the data do not support (the write
        pointer is -1.9 ps at SS and +2.0 ps at FF). At a ratio of 1.0 the key paths fall to
@@ -223,8 +227,8 @@ Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058
      - The FF move is budgeted equal to the SS move, and the targets keep top FF hold at
        3.5 ps or more at the late edge of the band.
      - the clock groups check at SS and FF (against run 12 the entries, payload, valid and
-       write pointer groups moved +0.4, +6.3, +3.2 and +2.6 ps at SS and +1.4, +5.0, -0.8 and
-       +2.4 ps at FF) and the top's sign-off, whose hold at FF is met on every lane endpoint
+       write pointer groups moved +2.3, +6.2, +3.3 and +4.9 ps at SS and +1.9, +4.5, +0.7 and
+       +2.5 ps at FF) and the top's sign-off, whose hold at FF is met on every lane endpoint
    * - L3
      - Only the capture side of the 2,648 moved registers was budgeted. Every path that
        they launch loses setup at SS, and no figure was given.
@@ -232,8 +236,8 @@ Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058
      - A table gives run 12's worst setup of the paths launched by each moved group, at the
        top and flat, and the estimate at the late edge of the band (worst +51.1 ps flat,
        from ``input_valid``).
-     - the lane paths report (worst launched setup +74.3 ps from the entries) and flat
-       timing (no path between the top's own registers under +11.7 ps)
+     - the lane paths report (worst launched setup +102.2 ps from the valid input
+       registers) and flat timing (no path between the top's own registers under +22.6 ps)
    * - L4
      - The grade's bullets in "Clocks and resets" still placed the entries 12 ps and the
        input registers 25 ps ahead, said hold needs no delay cells and gated the entries by
@@ -249,8 +253,8 @@ Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058
      - minor
      - One position per corner from run 12's reports (70 ps ahead of the mean at SS, 34 ps
        at FF) and the write pointer at its revised target of +2 ps.
-     - the lane paths report of the entry gates' clock pins (64.1 ps ahead of the mean at
-       SS, 36.6 ps at FF)
+     - the lane paths report of the entry gates' clock pins (62.1 ps ahead of the mean at
+       SS, 35.9 ps at FF)
    * - L6
      - A row sent while the queue is full does not overwrite the oldest entry in the
        revision. It is lost, the next entry takes pin data, the oldest row issues twice and
@@ -281,17 +285,18 @@ Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058
      - About 0.11 mW of clock (0.15 mW in all) at 6.49 keys per cycle from the ``workload``
        run, sign-off's whole-run reading of about 0.74 mW kept as a bound, the cost table
        made to match, and 6.51 named as the cycle model's rate.
-     - the sign-off power of the revised top: 382.7 mW against 380.7 mW; the 64 gated
-       entry buffers take 187.2 uW against run 12's 14.7 uW, and the entry gates, buffers
-       and 2,240 entry registers 1.49 mW in all, against about 0.74 mW summed the same way
-       in release 1.2's build (not kept), a change of about +0.75 mW beside the estimated
+     - the sign-off power of the revised top: 382.2 mW against 380.7 mW; the 64 gated
+       entry buffers take 186.9 uW against run 12's 14.7 uW, and the entry gates, buffers
+       and 2,240 entry registers 1.51 mW in all, against about 0.74 mW summed the same way
+       in release 1.2's build (not kept), a change of about +0.77 mW beside the estimated
        0.74 mW
    * - L10
      - The cost table gave candidate 3's area as about 40 cells.
      - minor
      - About 5 um2.
-     - the revised top's synthesis: 24,943 cells and 63,718.1 um2 against 24,754 and
-       63,723.0 um2, 4.9 um2 less
+     - the revised top's synthesis in release 1.3: 24,943 cells and 63,718.1 um2 against
+       24,754 and 63,723.0 um2, 4.9 um2 less (with the core reset repair, in release 1.4,
+       25,065 cells and 63,725.4 um2)
 
 The cases that the review worked through and found to hold were these: a full queue, draining
 from full, credits at the limit (``queue_free`` at 0 and 8, a credit pulse and an issue in one

@@ -9,11 +9,11 @@ master ``sja_agg``). The chip connects only to the top's pins. The partitions ar
 here in short form, because their views are part of the hand-off set and the top was closed
 against their budgets and clock latencies.
 
-These notes describe the layouts of the release run (``make signoff`` from a clean checkout
-at commit 2823926, record Release sign-off run), which are byte for byte those of the
-earlier closing and ECO runs, of release 1.1's release run at commit 1fb37e6 and of release
-1.2's run at commit 1b76cb9 (record Release 1.2: the ring_reset run mended and the grade's
-partitions signed off, at commit 1b76cb9), which also built the 900 ps grade. The section
+These notes describe the layouts of release 1.4's run (``make signoff`` and ``make
+signoff-g900`` at commit 5915253, record Release 1.4: the core reset repaired, laid out and
+signed off, at commit 5915253). Its partitions are byte for byte those of the release run at
+commit 2823926 (record Release sign-off run) and of every release since, and its tops are
+laid out again after the core reset repair. The section
 that chip integration takes is the one after the arbiter ECO, whose abstract
 equals the frozen one byte for byte. Pin positions are taken from the abstracts
 (``sja_top.lef``, ``sja_section.lef``, ``sja_agg.lef``), and outlines from the floorplan
@@ -168,12 +168,13 @@ View                   Clock         Slow, min / max  Typical        Fast
 ``sja_section``        ``clk``       130.9 / 158.9    96.8 / 122.4   77.7 / 102.3
 ``sja_section``, ECO   ``clk``       130.9 / 159.2    96.8 / 122.6   77.7 / 102.5
 ``sja_agg``            ``clk``       171.6 / 230.5    127.9 / 179.9  103.6 / 152.4
-``sja_top``            ``clk``       232.3 / 363.6    175.5 / 282.8  143.4 / 238.1
-``sja_top``            ``ring_clk``  72.3 / 85.3      52.9 / 60.9    41.5 / 48.2
+``sja_top``            ``clk``       232.3 / 365.1    175.6 / 284.3  143.5 / 239.4
+``sja_top``            ``ring_clk``  88.0 / 99.4      64.1 / 71.7    50.7 / 58.6
 =====================  ============  ===============  =============  =============
 
-The rows are from the views of the release run at 2823926, which equal those of the
-earlier closing and ECO runs byte for byte. The top's clock tree takes the mean of each
+The partitions' rows are from the views of the release run at 2823926, which every later
+run rebuilt byte for byte, and the top's from release 1.4's run at 5915253. The top after the
+ECO has the same views. The top's clock tree takes the mean of each
 partition's slow pair (144.9 ps and 201.0 ps) as its insertion.
 
 Each corner's view is written in a session that reads only that corner's libraries
@@ -333,9 +334,9 @@ The 900 ps grade
 
 The 900 ps grade is the same unit at a 900 ps core clock, for the same slot: its abstracts
 equal release 1.0's in outline, pins, pin order and pin shapes (``flow/lef_outline.py``,
-record The 900 ps grade: first timing, fixes and sign-off). Its layouts and views are
-those of release 1.1's release run at commit 1fb37e6, rebuilt byte-equal in release 1.2's run
-at commit 1b76cb9. What differs:
+record The 900 ps grade: first timing, fixes and sign-off). Its partitions' layouts and views
+are those of release 1.1's release run at commit 1fb37e6, rebuilt byte-equal since, and its
+top is laid out again in release 1.4's run. What differs:
 
 - The section is release 1.0's section after the ECO, as laid out, with timing views written
   from the grade's constraints (``constraints/g900``). The aggregation partition and the top
@@ -359,20 +360,19 @@ View                   Clock         Slow, min / max  Typical        Fast
 =====================  ============  ===============  =============  =============
 ``sja_section``        ``clk``       130.9 / 159.2    96.8 / 122.6   77.7 / 102.5
 ``sja_agg``            ``clk``       172.6 / 230.0    128.4 / 181.0  103.3 / 154.1
-``sja_top``            ``clk``       210.4 / 364.9    165.8 / 285.6  141.3 / 241.2
-``sja_top``            ``ring_clk``  84.5 / 98.5      61.6 / 70.9    48.8 / 57.9
+``sja_top``            ``clk``       232.7 / 364.6    176.0 / 285.3  143.9 / 241.0
+``sja_top``            ``ring_clk``  87.2 / 99.2      63.6 / 72.2    50.3 / 59.0
 =====================  ============  ===============  =============  =============
 
-In release 1.3 the grade's top carries the revised lane (Putney-SJA specification, section
-Key-queue load at the 900 ps grade): the entry gate enables come from the pointer registers,
-and the lane groups stand at the specification's targets against the top's mean (entries -9.9,
-payload input -20.7, valid input -20.8, write pointer +0.7 ps at SS). The top was synthesized
-and laid out again in the same outline, pins, pin order and macro places, and its abstract
-equals release 1.0's. All three grade levels are signed off, with the release bars passing
-(record Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a).
-Flat timing still misses hold on one ``lane_key`` path, by 3.5 ps in func and 5.5 ps in shift.
-The insertion delays in the table above are release 1.2's. The revised top's stand in its
-views in the hand-off set and are not tabled here.
+The grade's top carries the revised lane (Putney-SJA specification, section Key-queue load at
+the 900 ps grade): the entry gate enables come from the pointer registers, and the lane groups
+stand at the specification's targets against the top's mean (entries -8.0, payload input
+-20.8, valid input -20.7, write pointer +3.0 ps at SS). It was synthesized and laid out again
+with the core reset repair in the same outline, pins, pin order and macro places, and its
+abstract equals release 1.0's. All three grade levels are signed off (record Release 1.4: the
+core reset repaired, laid out and signed off, at commit 5915253). Flat timing passes in func
+(setup +6.3 ps, hold +0.2 ps) and misses hold in scan shift by up to 2.9 ps on 185 lane input
+endpoints, where the flat run counts the lane budgets from a section's register.
 
 Hand-off set
 ------------
@@ -413,9 +413,10 @@ What rests on estimates
   ``fakeram_256x64``, 2 mW for a ``fakeregfile_128x64`` and 1 mW for a
   ``fakeregfile_32x46``, 120 mW in all. Macros take 46.6 mW of a section's 54.1 mW and
   60.1 mW of the aggregation partition's 61.7 mW, and 330.1 mW of the unit's 341.4 mW at
-  the workload (release run at 2823926). Every IR figure above rests on these placeholders.
-- **Flat timing.** The flat runs of the release run (+12.5 ps setup at slow and +7.1 ps
-  hold at fast, frozen; +12.0 ps and +7.1 ps with the ECO section) do not check slew,
+  the workload (release run at 2823926; 341.5 mW in release 1.4's run). Every IR figure
+  above rests on these placeholders.
+- **Flat timing.** The flat runs of release 1.4's run (+5.8 ps setup at slow and +7.1 ps
+  hold at fast before the ECO, +3.8 ps and +7.1 ps with the ECO section) do not check slew,
   capacitance, fanout or pulse width, and leave out about 40 fF of coupling capacitance
   on the partitions' port nodes (record Flat timing across both levels). No noise analysis
   has been run.

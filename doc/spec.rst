@@ -160,6 +160,15 @@ ends at a clock-gate enable in the survivor steering, and the worst hold path ou
 a result port. The ECO changes neither ``u_agg`` nor the top, so these margins stand after
 it.
 
+Hold repair at route reads both corners in one session, and on the top laid out after the
+core reset repair it left many lane input paths with 40 to 80 ps of hold at FF behind five or
+six hold cells, which flat setup could not spare (``lane_payload`` 8.9 ps short). Release
+1.0's top therefore ends with the hold ceiling stage that the 900 ps grade uses (see
+"Key-queue load at the 900 ps grade"), with a ceiling of 35 ps and a floor of 25 ps in the
+router's reading, which ran 15 ps above sign-off's on these paths, and with the write
+pointers, which take ``lane_valid`` through their increment, named as endpoints
+(``flow/sja_top_ceiling.tcl``).
+
 The 900 ps grade keeps this structure with three changes at the top's lane ports, where
 the lanes' 650 ps budget leaves 250 ps of a 900 ps cycle inside the unit (record The 900 ps
 grade: first timing, fixes and sign-off):
@@ -402,9 +411,12 @@ for the analysis are 3 mW per 256 x 64 bank, 2 mW per 128 x 64 regfile and 1 mW 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 5873930, the last commit that changed ``rtl/``. Every level
-is routed from it. A later change to the RTL needs a reason from a
-sign-off report, a review or a failing test, named in its commit message. The late
+The RTL was frozen at commit 5873930. It has changed once since, for the core reset: the
+top's reset and result gate (commit 7b973f7), after a test in which a short ``rst_n`` pulse
+hung a lane, and the partitions' overflow assertions, which synthesis leaves out (commit
+7602e7b). Every level is routed from ``rtl/`` as it now stands. A later change to the RTL
+needs a reason from a sign-off report, a review or a failing test, named in its commit
+message. The late
 change to the section arbiter is taken as an ECO on the frozen design: the RTL and
 testbench changes are patches in ``eco/``, which make applies to a copy of the sources, so
 the frozen design still builds from the tree as it stands. The ECO brings the new
@@ -592,14 +604,13 @@ outstanding credit would save nothing, because the sender holds its credits whil
 (``lane_credit`` is high in as many cycles as ``lane_valid`` in that run). These figures are
 estimates, and no power analysis was run on the revision.
 
-Measured in the sign-off power of the revised top (record Release 1.3: the grade's lane
-revision laid out and signed off, at commit 80f058a): the top takes 382.7 mW against 380.7 mW,
-with its clock power at 4.28 mW. The 64 gated entry buffers take 187.2 uW against run 12's
-14.7 uW, 12.7 times the loads, and the entry gates, their buffers and the 2,240 entry registers
-take 1.49 mW in all. The same sum over release 1.2's report gave about 0.74 mW, from a build that
-was not kept, so the change of about +0.75 mW stands beside the estimated 0.74 mW but cannot be
-rebuilt from the 1.3 run alone. The rest of the 2.0 mW rise comes with the new layout and its
-hold cells.
+Measured in the sign-off power of the revised top (record Release 1.4: the core reset
+repaired, laid out and signed off, at commit 5915253): the top takes 382.2 mW against run 12's
+380.7 mW. The 64 gated entry buffers take 186.9 uW against run 12's 14.7 uW, 12.7 times the
+loads, and the entry gates, their buffers and the 2,240 entry registers take 1.51 mW in all.
+The same sum over release 1.2's report gave about 0.74 mW, from a build that was not kept, so
+the change of about +0.77 mW stands beside the estimated 0.74 mW but cannot be rebuilt from
+this run alone. The rest of the 1.5 mW rise comes with the new layout and its hold cells.
 
 Budgets at 900 ps
 ~~~~~~~~~~~~~~~~~
@@ -633,11 +644,13 @@ grade: first timing, fixes and sign-off, section First timing of release 1.0's l
 ps). The revised top keeps to it after routing, in a stage of its own that reads hold at FF
 alone, as sign-off does: a lane register is moved ahead of a hold cell, and a hold cell is
 taken out or given a faster master, wherever the path keeps more than 12 ps of hold, as far as
-a floor of 7 ps allows. The floor is what flat timing needs (below). With it, 828 of the 2,408
-lane input endpoints still keep more than 12 ps at FF, each behind a hold cell whose next
-faster step would take a path through the same cell under the floor, and the most is 19.1 ps
-(record Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a,
-section The lane paths).
+a floor of 7 ps allows. The floor is what flat timing needs (below). With it, 2,286 of the
+2,391 lane input endpoints still keep more than 12 ps at FF in the router's reading, each
+behind a hold cell whose next faster step would take a path through the same cell under the
+floor, and the most is 29.7 ps (release 1.4's layout, record Release 1.4: the core reset
+repaired, laid out and signed off, at commit 5915253). The router's reading of these paths
+runs up to 10 ps above sign-off's, so the hold ECO after the ceiling takes endpoints under
+12 ps in that reading.
 
 The targets move as follows, and the mean of each group over the eight lanes must land within
 2 ps of its target at SS:
@@ -646,11 +659,11 @@ The targets move as follows, and the mean of each group over the eight lanes mus
 Registers             Takes             Target now    Now SS / FF      Revised    Measured
                                         (SS)          (mean, ps)       target     SS / FF
 ====================  ================  ============  ===============  =========  =============
-key-queue entries     ``lane_key``      -12           -10.3 / -5.0     -9         -9.9 / -3.6
-payload input         ``lane_payload``  -25           -27.0 / -12.9    -21        -20.7 / -7.9
-valid input           ``lane_valid``    -25           -24.0 / -10.1    -21        -20.8 / -10.9
-write pointer         ``lane_valid``    0             -1.9 / +2.0      +2         +0.7 / +4.4
-``lane_credit``       drives the pin    tree          +2.0 / +3.0      tree       -6.4 / +0.4
+key-queue entries     ``lane_key``      -12           -10.3 / -5.0     -9         -8.0 / -3.1
+payload input         ``lane_payload``  -25           -27.0 / -12.9    -21        -20.8 / -8.4
+valid input           ``lane_valid``    -25           -24.0 / -10.1    -21        -20.7 / -9.4
+write pointer         ``lane_valid``    0             -1.9 / +2.0      +2         +3.0 / +4.5
+``lane_credit``       drives the pin    tree          +2.0 / +3.0      tree       +1.9 / +5.8
 ====================  ================  ============  ===============  =========  =============
 
 Positions are clock arrivals against the top's mean register arrival (312.6 ps at SS and
@@ -661,13 +674,13 @@ run 12, where the lanes' entries spread from 21 ps ahead of the mean to on it at
 need finer ones.
 
 The measured positions are those of the revised top, from the project's clock groups check on
-its final netlist and extraction (mean register arrival 333.9 ps at SS and 204.3 ps at FF,
-record Release 1.3: the grade's lane revision laid out and signed off, at commit 80f058a).
-Every group's mean lands within 1.3 ps of its target at SS. On estimated wires the groups had
+its final netlist and extraction (mean register arrival 325.4 ps at SS and 201.6 ps at FF,
+record Release 1.4: the core reset repaired, laid out and signed off, at commit 5915253).
+Every group's mean lands within 1.0 ps of its target at SS. On estimated wires the groups had
 come out on target, and on the extracted ones 5 to 25 ps early, so the feeds are trimmed after
-routing. The hold ECO's wires then moved the payload and valid groups 2.6 and 3.0 ps early, so
-those are trimmed again. The lanes still spread about each mean, the entries from -15.3 to -0.7
-ps and the write pointer from -1.4 to +10.3 ps at SS, since a trim can add delay or change a
+routing, and trimmed again where the hold ECO's wires move a group. The lanes still spread
+about each mean, the entries from -9.5 to -5.9 ps and the write pointer from +1.7 to +4.6 ps
+at SS, since a trim can add delay or change a
 feed buffer's drive but not move a late lane's tap.
 
 Flat timing counts the lane budget from the clock pin nearest the whole unit's mean, a
@@ -699,28 +712,26 @@ estimated worst slack of each group is then +10.8 and +2.4 ps for ``lane_valid``
 ps flat. Without the ceiling, the clock moves alone would leave ``lane_key`` 6.4 ps,
 ``lane_payload`` 1.7 ps and the write pointer 0.1 ps short flat at the early edge of the band.
 
-The revised top measures as follows (ps), at the top from the sign-off's own timing of each
-endpoint and flat from the project's flat timing (record Release 1.3: the grade's lane revision
-laid out and signed off, at commit 80f058a):
+The revised top measures as follows (ps), at the top from the lane paths report
+(``make report-lane-paths``, one session a corner on the final netlist) and flat from the
+project's flat timing (record Release 1.4: the core reset repaired, laid out and signed off, at
+commit 5915253):
 
 ==================  ==============  ==============  =============  =============
 Port group          Setup SS, top   Setup SS, flat  Hold FF, top   Hold FF, flat
 ==================  ==============  ==============  =============  =============
-``lane_valid``      +5.0            +11.0           +7.9           +2.8
-``lane_key``        +5.8            +10.3           +1.6           -3.5
-``lane_payload``    +8.9            +13.0           +7.9           +3.6
-``lane_credit``     +11.6           +4.8            +64.4          +69.6
+``lane_valid``      +14.8           +11.8           +5.2           +3.6
+``lane_key``        +9.3            +6.3            +3.0           +1.4
+``lane_payload``    +12.4           +9.4            +1.8           +0.2
+``lane_credit``     +75.6           +78.6           +42.0          +43.6
 ==================  ==============  ==============  =============  =============
 
-Setup is met everywhere, with less margin at the top than estimated and more flat. Flat timing
-now reads the lane input paths 4 to 6 ps longer for setup and 3.5 to 5 ps shorter for hold than
-the top, and ``lane_credit`` 6.8 ps shorter for setup, the reverse of run 12. As a reference,
-the pin nearest the whole unit's mean now stands some 5 ps ahead of the top's mean. One flat
-hold path misses, ``lane_key[206]`` into an entry of lane 6 (-3.5 ps flat, +1.6 ps at the top).
-That lane's entries stand 8.3 ps later than their group's target after the hold ECO's wires,
-which the trim can't undo, and the path's 18.6 ps of setup at SS can't carry the smallest hold
-buffer, whose delay there is about 20 ps. The entry gate enables keep +340.2 ps of setup, from
-the write pointer.
+Setup and hold are met everywhere in func. Flat timing reads the lane input paths 3 ps longer
+for setup and 1.6 ps shorter for hold than the top, since the register nearest the whole
+unit's mean stands ahead of the top's. In scan shift, flat timing counts the lane budgets
+from a section's register and misses hold at FF by up to 2.9 ps on 185 lane input endpoints
+(``lane_payload[125]`` into lane 2's input register), which the hold ECO can't buffer, since
+those paths keep less than 25 ps of setup at SS. The miss stands in ``signoff/pending``.
 
 The registers that move also launch paths, and each of those loses up to 0.95 ps of setup at SS
 per ps of move. The worst setup slack at SS of the paths that each moved group launches, taken
@@ -745,12 +756,10 @@ write pointer              read pointer, issue credit      +191.5 /       +179.0
 =========================  ==============================  =============  =============
 
 In the revised top, the lane paths report gives the worst setup at SS of the paths that each
-group launches as +74.3 ps for the entries (from an entry's ``epoch`` to an issue credit
-count), +186.1 ps for the payload input registers, +125.4 ps for the valid input registers (to
-the lane row count) and +79.7 ps for the write pointer, all at the top, on the final netlist
-and the layout's extraction (record Release 1.3: the grade's lane revision laid out and signed
-off, at commit 80f058a). Flat, no path between the top's own registers has less than +11.7 ps
-of setup.
+group launches as +148.9 ps for the entries (from an entry's ``epoch`` to an issue gate
+enable), +213.5 ps for the payload input registers, +102.2 ps for the valid input registers
+(to the lane row count) and +144.1 ps for the write pointer, all at the top (release 1.4's
+layout). Flat, no path between the top's own registers has less than +22.6 ps of setup.
 
 Notes on the estimate:
 
@@ -763,14 +772,14 @@ Notes on the estimate:
   of FF hold taken out. Hold into the moved registers from the top's own registers is at least
   +7.4 ps at FF in run 12, on scan-in paths whose setup leaves room for a hold buffer. - The
   revised top was synthesized and laid out again, and its measured figures stand beside the
-  estimates above. The hold ECO added 705 buffers after the ceiling and 249 after the second
-  trim, and hold at SS on the lane input paths is at least +11.3 ps at the top.
+  estimates above. In release 1.4's layout the hold ECO added 1,041 buffers after the ceiling
+  and 26 after the second trim, and sign-off reads at least +8.8 ps of hold at SS on the lane
+  input paths at the top.
 
 Two versions of the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rtl/`` stays as released, frozen at commit 5873930, and release 1.0 and its ECO levels build
-from it as before. The revision is one patch of ``sja_lane`` in a folder of its own,
+Release 1.0 and its ECO levels build from ``rtl/`` as before. The revision is one patch of ``sja_lane`` in a folder of its own,
 ``eco/g900/``. Make applies only ``eco/*.patch`` to the ECO copy, which release 1.0's ECO
 levels use, so the ECO copy never takes the revision. The grade's make copies the ECO copy into
 the grade's build folder and applies ``eco/g900/`` there. Its design descriptions take every
@@ -785,8 +794,7 @@ the three targets in the table above and hold the lane input paths to the hold c
 grade's constraints and sign-off settings do not change. The reason that "RTL freeze" asks for
 is the top's setup at SS on the entry gate enables in the grade's sign-off.
 
-Release 1.0 must still rebuild byte-equal to the checksums in the grade record (section Release
-1.0 unchanged), and release 1.1's grade stays reproducible from commit 1fb37e6. Release 1.3
-rebuilt release 1.0 byte-equal from a clean checkout with the revision in place (record Release
-1.3: the grade's lane revision laid out and signed off, at commit 80f058a). Release 1.1's grade
-was not built again.
+The partitions of release 1.0, the section after the ECO and the grade's partitions rebuild
+byte-equal to the checksums in the grade record (section Release 1.0 unchanged). The top of
+each grade is laid out again after the core reset repair, so its files differ from that
+record's.

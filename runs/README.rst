@@ -235,6 +235,21 @@ synthesized standard cells of the level.
      - 0 at every level
      - release 1.0 as above; grade 28,385 / 10,419 / 24,930
      - unchanged outlines
+   * - `Release 1.4 run <release14_5915253.rst>`_
+     - 5915253, working checkout
+     - every level of release 1.0, after the ECO and of the 900 ps grade, with the core reset
+       repair; flat
+     - SIGNOFF PASS at all eight levels; partitions byte-equal; tops laid out again; grade flat
+       timing fails in shift on hold
+     - section / agg / top +271.6 / +46.7 / +16.9, ECO section +250.1; grade +150.1 / +37.7 /
+       +9.7; flat +5.8, ECO +3.8, grade +6.3
+     - 0
+     - +10.4 / +8.6 / +5.0, grade +10.4 / +9.9 / +0.9 at FF; flat +7.1, grade +0.2 (func), -2.9
+       (shift)
+     - n/a
+     - 0 at every level
+     - 28,444 / 10,335 / 24,993; grade 28,385 / 10,419 / 25,052
+     - unchanged outlines
    * - `Mutants <mutants.rst>`_
      - 1c68e30
      - all

@@ -77,48 +77,48 @@ sja_section_g900,wire_length_um,189667
 sja_top,bench_cycles,15743
 sja_top,bench_keys_per_cycle,6.08
 sja_top,bench_survivor_latency_cycles,13
-sja_top,cell_area_um2,5341.14
+sja_top,cell_area_um2,5338.5
 sja_top,core_area_um2,112459
 sja_top,die_area_um2,114008
 sja_top,excepted_endpoints,300
 sja_top,exceptions,16
-sja_top,hold_slack_ns,0.007011
+sja_top,hold_slack_ns,0.005022
 sja_top,max_delays_ns,11
 sja_top,period_ns,1
-sja_top,power_mw,341.437
-sja_top,setup_slack_ns,0.022433
-sja_top,synth_cells,25034
-sja_top,timed_endpoints,31532
-sja_top,wire_length_um,639157
+sja_top,power_mw,341.512
+sja_top,setup_slack_ns,0.016853
+sja_top,synth_cells,24993
+sja_top,timed_endpoints,31544
+sja_top,wire_length_um,639252
 sja_top_eco,bench_cycles,15583
 sja_top_eco,bench_keys_per_cycle,6.49
 sja_top_eco,bench_survivor_latency_cycles,13
-sja_top_eco,cell_area_um2,5341.14
+sja_top_eco,cell_area_um2,5338.5
 sja_top_eco,core_area_um2,112459
 sja_top_eco,die_area_um2,114008
 sja_top_eco,excepted_endpoints,300
 sja_top_eco,exceptions,16
-sja_top_eco,hold_slack_ns,0.007011
+sja_top_eco,hold_slack_ns,0.005022
 sja_top_eco,max_delays_ns,11
 sja_top_eco,period_ns,1
-sja_top_eco,power_mw,341.603
-sja_top_eco,setup_slack_ns,0.022433
-sja_top_eco,synth_cells,25034
-sja_top_eco,timed_endpoints,31532
-sja_top_eco,wire_length_um,639157
+sja_top_eco,power_mw,341.679
+sja_top_eco,setup_slack_ns,0.016853
+sja_top_eco,synth_cells,24993
+sja_top_eco,timed_endpoints,31544
+sja_top_eco,wire_length_um,639252
 sja_top_g900,bench_cycles,17037
 sja_top_g900,bench_keys_per_cycle,6.49
 sja_top_g900,bench_survivor_latency_cycles,13
-sja_top_g900,cell_area_um2,5618.58
+sja_top_g900,cell_area_um2,5553.43
 sja_top_g900,core_area_um2,112459
 sja_top_g900,die_area_um2,114008
 sja_top_g900,excepted_endpoints,300
 sja_top_g900,exceptions,16
-sja_top_g900,hold_slack_ns,0.001594
+sja_top_g900,hold_slack_ns,0.0009
 sja_top_g900,max_delays_ns,10.9
 sja_top_g900,period_ns,0.9
-sja_top_g900,power_mw,382.695
-sja_top_g900,setup_slack_ns,0.004975
-sja_top_g900,synth_cells,24930
-sja_top_g900,timed_endpoints,31532
-sja_top_g900,wire_length_um,637914
+sja_top_g900,power_mw,382.195
+sja_top_g900,setup_slack_ns,0.00971
+sja_top_g900,synth_cells,25052
+sja_top_g900,timed_endpoints,31544
+sja_top_g900,wire_length_um,638900
