@@ -174,7 +174,8 @@ View                   Clock         Slow, min / max  Typical        Fast
 
 The partitions' rows are from the views of the release run at 2823926, which every later
 run rebuilt byte for byte, and the top's from release 1.4's run at 5915253. The top after the
-ECO has the same views. The top's clock tree takes the mean of each
+ECO has the same insertion delays: its views differ from these in the area (82.4 um2 more, the
+ECO section's) and by at most 0.02 ps in some arcs. The top's clock tree takes the mean of each
 partition's slow pair (144.9 ps and 201.0 ps) as its insertion.
 
 Each corner's view is written in a session that reads only that corner's libraries
@@ -428,7 +429,10 @@ What rests on estimates
 Open items
 ----------
 
-- No check of the release run failed (``make signoff`` and ``signoff run --release`` at
-  commit 2823926, record Release sign-off run), and no item is pending.
+- In release 1.4's run every level passed sign-off and, in its rebuild from an empty build
+  folder, the release bars at every level after the ECO and of the grade (record Release 1.4:
+  the core reset repaired, laid out and signed off, at commit 5915253). One item is pending:
+  at the 900 ps grade, flat timing in scan shift misses hold at FF by up to 2.9 ps on 185
+  lane input endpoints.
 - The estimates above stand until the macros have views at every corner and their own
   power figures; flat timing has no noise analysis.

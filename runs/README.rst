@@ -240,7 +240,8 @@ synthesized standard cells of the level.
      - every level of release 1.0, after the ECO and of the 900 ps grade, with the core reset
        repair; flat
      - SIGNOFF PASS at all eight levels; partitions byte-equal; tops laid out again; grade flat
-       timing fails in shift on hold
+       timing fails in shift on hold; rebuilt from an empty build folder with the same figures,
+       release bars pass at all six levels after the ECO and of the grade
      - section / agg / top +271.6 / +46.7 / +16.9, ECO section +250.1; grade +150.1 / +37.7 /
        +9.7; flat +5.8, ECO +3.8, grade +6.3
      - 0

@@ -9,7 +9,10 @@ which release 1.4's figures come: ``make signoff`` and ``make signoff-g900`` (``
 SIGNOFF_JOBS=12``, ``--record``), ``make handoff`` and the release bars at ``sja_top_eco`` and
 ``sja_top_g900``, all at commit 5915253 in the working checkout. Its build folder already held
 the layouts, which earlier steps of the same work had built from the same files, and the
-content stamps redid none of them but the top's GDS and views after the ECO.
+content stamps redid none of them but the top's GDS and views after the ECO. The same commit
+was then built and signed off again in a fresh clone from an empty build folder, with the
+release bars at every level after the ECO and of the grade (section Rebuilt from an empty
+build folder).
 
 The fault
 ---------
@@ -183,7 +186,7 @@ In shift at FF the same groups hold +0.5, -1.7, -2.9 and +46.8 ps, counted from
 
 The cycle model, run in the same checkout after the hand-off, gives 6.04 keys per cycle at
 depth 10 with the frozen pointer and 6.51 with ``--pointer granted`` (standard error 0.003).
-``make handoff`` collected 76 files and the manifest. The manifest names commit 5915253 as
+``make handoff`` collected the hand-off set and its manifest. The manifest names commit 5915253 as
 modified, since documents were edited in the working tree while the run went on; no input of
 the build differed from the commit.
 
@@ -197,8 +200,81 @@ each with its own output folder:
 - ``sja_top_eco``: ``SIGNOFF PASS`` (31 passed), finished at 05:47 UTC.
 
 The release bars of ``sja_section_eco``, ``sja_agg``, ``sja_section_g900`` and ``sja_agg_g900``
-were started next, and the machine was shut down before any of them finished; no result of
-theirs is on record, and their build folder was lost with the machine.
+were started next, and the machine was shut down before any of them finished, and its build
+folder was lost with it. They passed in the rebuild below.
+
+Rebuilt from an empty build folder
+----------------------------------
+
+Commit 5915253 was then cloned afresh, with a build folder that was empty and nothing else
+beside the clone, and run with the same settings, one step after the other, from 06:08 to
+09:22 UTC:
+
+==================================================  =======  ==========================================
+Step                                                Minutes  Result
+==================================================  =======  ==========================================
+``make signoff THREADS=8 SIGNOFF_JOBS=12``          79       exit 0; ``SIGNOFF PASS`` at all five levels
+``signoff run --release``, ``sja_section_eco``      8        ``SIGNOFF PASS`` (29 passed)
+``signoff run --release``, ``sja_agg``              6        ``SIGNOFF PASS`` (28 passed)
+``signoff run --release``, ``sja_top_eco``          21       ``SIGNOFF PASS`` (30 passed)
+``make signoff-g900`` (same settings)               41       exit 2, from the grade's flat timing in
+                                                             shift alone; ``SIGNOFF PASS`` at all three
+                                                             levels
+``signoff run --release``, ``sja_section_g900``     7        ``SIGNOFF PASS`` (28 passed)
+``signoff run --release``, ``sja_agg_g900``         6        ``SIGNOFF PASS`` (29 passed)
+``signoff run --release``, ``sja_top_g900``         26       ``SIGNOFF PASS`` (31 passed)
+``make handoff``                                    0.2      75 files and the manifest, which names
+                                                             commit 5915253 unmodified
+==================================================  =======  ==========================================
+
+- Every level's figures equal the first run's: the ``runs/signoff.csv`` that ``--record``
+  wrote is byte-equal to the first run's. The ``lock`` check reads N/A in the clone, which has
+  no locked limits beside it, so each level counts one passed check fewer than in the first
+  run; ``signoff lock`` in the working checkout reads ``LOCK PASS`` (no locked file changed,
+  no pending row off the locked list).
+- The partitions' 48 files listed in the record The 900 ps grade: first timing, fixes and
+  sign-off (release 1.0's, the ECO section's and the grade's) are byte-equal to it
+  (``md5sum -c``).
+- The project's checks gave the same figures: flat timing in func +5.8 / +7.1 ps, in shift
+  hold +5.4 ps; with the ECO section +3.8 / +7.1 ps and +5.7 ps; at the grade +6.3 / +0.2 ps
+  in func and -2.9 ps (total -163.1 ps) on 185 endpoints in shift; scan 8 / 8 / 51 chains;
+  the four-state reset check; floorplan figures 11 of 11 (strip 857 and 870 nets); clock
+  groups at SS entries -8.0, payload -20.8, valid -20.7, write pointer +3.0 ps; starvation:
+  lanes 5 to 7 never granted in 1,175 grants on the frozen RTL and netlist, a longest wait
+  of 6 after the ECO.
+- The cycle model in the clone: 6.04 keys per cycle at depth 10, 6.51 with ``--pointer
+  granted``.
+- The top's views after the ECO have the same insertion delays as release 1.0's top and
+  differ from them in the area (82.4 um2, the ECO section's) and by at most 0.02 ps in some
+  arcs.
+
+The tops' files as built here (md5), for later runs to compare::
+
+    de3dadfa7fb0ccd541d1969097accf03  build/sja_top/layout/6_final.odb
+    8f95e414b1bc5055edcfc1737b45f38e  build/sja_top/layout/6_final.def
+    572aad8361f9e50c29e773df700600e5  build/sja_top/layout/6_final.v
+    32f32ca3dd19b3c01beaecb9333275ea  build/sja_top/layout/6_final.spef
+    035370fcb70ba78f3b2b3586738e3f91  build/sja_top/layout/6_final.gds
+    1420424fb9bd7982f22d9d76fec98733  build/sja_top/synth/sja_top.v
+    ffbe2092da03714e864636418ec354ba  build/sja_top/views/sja_top.lef
+    4a104c82b433ab4287182472b80060ab  build/sja_top/views/sja_top_fast.lib
+    ed998e9ead3cf1f74bb0028f67c5f80b  build/sja_top/views/sja_top_typical.lib
+    49bff24ec6e5198bc25c77116cd80239  build/sja_top/views/sja_top_slow.lib
+    e67a8e5418977670a6447ad142706c53  build/eco/sja_top/6_final.gds
+    ffbe2092da03714e864636418ec354ba  build/eco/sja_top/views/sja_top.lef
+    52c4a1f416174ad72f4166b309107273  build/eco/sja_top/views/sja_top_fast.lib
+    0929edbae9632fbcc04d557cc617057b  build/eco/sja_top/views/sja_top_slow.lib
+    fc45d690daa61ae1ddf5c035d196be78  build/eco/sja_top/views/sja_top_typical.lib
+    eed75e9d68c699b0f2bd7bfb8fb3c0c1  build/g900/sja_top/layout/6_final.odb
+    3cc88caa1445c56745c82568ce31034f  build/g900/sja_top/layout/6_final.def
+    44db0a25944679d4bdf46b93ce930ddd  build/g900/sja_top/layout/6_final.v
+    160cbad3f44e31631c196b1a79c2c9d4  build/g900/sja_top/layout/6_final.spef
+    5de55d86cc83ca3c6455b8a797a23894  build/g900/sja_top/layout/6_final.gds
+    0c43ee5db8217e6cb6fb04d1eda494b0  build/g900/sja_top/synth/sja_top.v
+    ffbe2092da03714e864636418ec354ba  build/g900/sja_top/views/sja_top.lef
+    39bee670927f2eddc6276277c8d1c17a  build/g900/sja_top/views/sja_top_fast.lib
+    5dcf86ffc0a6ba4e9a539b408da9d4d6  build/g900/sja_top/views/sja_top_typical.lib
+    bd1d6925628560051e622c823d277b83  build/g900/sja_top/views/sja_top_slow.lib
 
 Open
 ----
@@ -214,7 +290,5 @@ Open
   neither did the sender's count above eight: the window check caught those credits and the
   stale record first. Pulses of a third and 0.6 of a period between two edges in the record
   phase passed there.
-- No release bar of a partition finished in this run (section Release bars). Those of
-  ``sja_section_eco`` and ``sja_agg`` passed in release 1.2's run on the same files.
 - No noise analysis has been run, and macro timing and power rest on typical-only views and
   placeholder figures, as before.
