@@ -5,7 +5,7 @@ This note gives what is seen at the ports and at the software-visible registers 
 every level, with enough detail to verify the unit from its pins. Cycles are cycles of
 ``clk`` unless a ring cycle is named. A transfer on a valid/ready pair happens at a
 rising edge of its clock at which both are high. All core-side outputs come straight
-from registers.
+from registers, except ``res_valid``, which is the AND of two registers.
 
 Top level (``sja_top``)
 -----------------------

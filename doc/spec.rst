@@ -342,9 +342,10 @@ Every partition port is registered beside its pin, and every top path into a
 partition starts at a register. Each side of a boundary therefore gets half a period:
 500 ps of input delay and 500 ps of output delay on every partition port, in every
 section placement. The one exception is the result stream, which leaves the top
-straight from the aggregation partition's output registers: its pins take the top's
-450 ps port budget plus the 200 ps of wire to the east edge, so the partition keeps
-350 ps and the budget outside it is 650 ps. In scan shift every clock runs at 100 MHz,
+from the aggregation partition's output registers, through the result gate on
+``res_valid`` and ``res_ready``: its pins take the top's 450 ps port budget plus the
+200 ps of wire to the east edge, so the partition keeps 350 ps and the budget outside
+it is 650 ps. In scan shift every clock runs at 100 MHz,
 and the partitions' ports take half of that period.
 
 The top's own port budgets are the requirement's: 650 ps on the lanes, 450 ps on the

@@ -49,7 +49,8 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# The result stream leaves the top straight from this partition's output registers, so it takes
+# The result stream leaves the top from this partition's output registers through the result
+# gate on res_valid and res_ready, with no register between, so it takes
 # the top's port budget (450 ps) and the strip wire's (100 ps) as well.
 [[timing.port]]
 name = "res_*"
