@@ -47,3 +47,7 @@ endef
 # $(call bench_run,TEST): one run of the top-level testbench in the simulator, four-state.
 bench_run = $(SIM) sim -f tb/sja_tb.f -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   --top sja_tb --timescale 1ns/1ps +test=$(1) +period_ns=1.0
+
+# $(call ring_frame_run,SEED): one run of the second bench, ring frames around ring resets, four-state.
+ring_frame_run = $(SIM) sim -f tests/sja_ring_frame_tb.f -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  --top sja_ring_frame_tb --timescale 1ns/1ps +seed=$(1) +period_ns=1.0
