@@ -141,6 +141,7 @@ help:
 	@echo "  check-figures          utilization, channels, strip height and SLVT share"
 	@echo "  checks                 all of the project's own checks"
 	@echo "  bench-TEST             one run of the testbench in the simulator (TEST=workload, epoch, ...)"
+	@echo "  ring-frame-bench       the second bench, ring frames around ring resets, seeds 1 to 3"
 	@echo "  ci                     the landing checks"
 	@echo "  signoff                every level to GDS, then sign-off and the project's checks, frozen and ECO"
 	@echo "  eco                    the arbiter ECO on the routed section, and the top's GDS and views with it"
@@ -159,6 +160,25 @@ help:
 # TESTBENCH
 bench-%:
 	$(call bench_run,$*)
+
+# SECOND BENCH
+# A seed passes when its run prints BENCH PASS last and no BENCH FAIL, so a run that stops
+# early or never starts fails.
+RING_FRAME_SEEDS := 1 2 3
+
+ring-frame-bench:
+	@mkdir -p $(BUILD)/ring_frame_bench; status=0; \
+	for seed in $(RING_FRAME_SEEDS); do \
+	  log=$(BUILD)/ring_frame_bench/seed$$seed.log; \
+	  $(call ring_frame_run,$$seed) > $$log 2>&1 || status=1; \
+	  grep '^BENCH FAIL' $$log; \
+	  if grep -q '^BENCH FAIL' $$log || [ "$$(grep '^BENCH ' $$log | tail -n 1)" != "BENCH PASS" ]; then \
+	    echo "seed $$seed: failed, log $$log"; status=1; \
+	  else \
+	    echo "seed $$seed: BENCH PASS"; \
+	  fi; \
+	done; \
+	exit $$status
 
 ci:
 	scripts/ci.sh
@@ -203,5 +223,5 @@ clean:
 
 FORCE:
 
-.PHONY: help synth clean ci signoff FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
+.PHONY: help synth clean ci signoff ring-frame-bench FORCE $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) \
   $(addprefix early-,$(LEVELS))

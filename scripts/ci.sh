@@ -27,6 +27,9 @@ step lock signoff lock
 step model python3 model/sja_model.py
 step cases python3 model/make_cases.py --check
 
+# SECOND BENCH
+step ring-frame-bench make ring-frame-bench
+
 # FUNCTION AT EVERY LEVEL
 for level in sja_section sja_agg sja_top; do
   step "function-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
@@ -71,4 +74,4 @@ for status in "$out"/status/*; do
 done
 echo "failed steps: $(grep -l '^FAIL' "$out"/status/* 2>/dev/null | xargs -r -n1 basename | tr '\n' ' ')"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 19 ]

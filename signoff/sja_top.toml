@@ -97,6 +97,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
 
+# SECOND BENCH
+# Ring frames around ring resets at every place in a frame, with words streaming across the
+# release. Only coverage and mutants count it.
+[[extra_bench]]
+top = "sja_ring_frame_tb"
+files = ["tests/sja_ring_frame_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+timescale = "1ns/1ps"
+
 # CLOCK CROSSINGS
 # The ring node (ring_clk) hands one register access at a time to the core (clk) by a
 # four-phase request and acknowledge, each through a two-stage synchronizer.
@@ -144,3 +153,11 @@ reason = "ring reset: asynchronous assertion, release through a two-stage synchr
 name = "ring_reset_lanes_held"
 patch = "tests/faults/ring_reset_lanes_held.patch"
 fails = "bench:run/test=ring_reset"
+
+# The second bench must fail when a ring reset leaves the node marking the word after a header.
+# Its runs count only for coverage and mutants here, so the fault runs it on its own.
+[[fault]]
+name = "ring_node_header_kept"
+patch = "tests/faults/ring_node_header_kept.patch"
+command = "make ring-frame-bench"
+says = "BENCH FAIL"
