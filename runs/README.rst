@@ -273,5 +273,16 @@ synthesized standard cells of the level.
      - n/a
      - n/a
      - n/a
+   * - `Ring frame bench <ring_frame_694ad25.rst>`_
+     - 694ad25
+     - top, after the ECO and of the 900 ps grade
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The cell counts are given as section / aggregation / top.
